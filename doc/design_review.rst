@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements and the locked limits by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+The status column says what has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A start written while ``rst_n`` is low raises the request with nothing to
+       acknowledge it, and the core starts a stale run when it leaves reset. A
+       reset falling between the acknowledge and the APB side's sample of it
+       restarts the run after reset.
+     - high
+     - The core takes a request only after seeing it low since its own reset. A
+       request already high at reset exit is acknowledged, not started, and
+       reported as dropped. A start written while the synchronized core-ready
+       bit is low is dropped.
+     - bench run ``apb`` (start while ``rst_n`` is low); ``ctrl_tb`` (reset
+       pulsed at each core cycle of the handshake)
+     - see README
+   * - DR-2
+     - The synchronized ``busy`` reaches the APB side two cycles after a start,
+       so a status read in the next transfer shows idle and a second start
+       merges into the first. After ``apb_presetn`` alone the first transfer
+       also reads idle.
+     - medium
+     - A start-pending bit, set by an accepted start and cleared once ``busy`` is
+       seen high or a drop is reported. ``BUSY`` is pending or synchronized
+       ``busy``. The synchronizers of core signals keep sampling through the APB
+       reset.
+     - bench runs ``apb`` and ``reset_apb``
+     - see README
+   * - DR-3
+     - Port handshake flip-flops reset synchronously behind the reset tree, so a
+       beat can be taken while the logic is in reset, and with the clock stopped
+       the outputs keep their values.
+     - medium
+     - ``act_tready``, ``wgt_tready``, ``res_tready``, ``out_tvalid`` and
+       ``apb_pready`` are gated beside the port by the asynchronously asserted
+       reset. Minimum reset lengths are given in :doc:`interface`.
+     - bench runs ``reset_core``, ``reset_apb``, ``reset_both``; the four-state
+       reset simulation with the clock stopped
+     - see README
+   * - DR-4
+     - Without a write mask, a 4-lane group's 128-bit result shares a word with
+       another group and overwrites it. Weight staging at 4 lanes fills no
+       faster than it drains.
+     - high
+     - Every write fills a whole word: the R stage packs 8/``LANES`` modes a
+       word and weight words pack 8/``LANES`` issue cycles. The issue stage looks
+       at the next weight bank's flag ahead of the boundary.
+     - extra benches at 4 and 2 lanes, bit-exact, with ``plane_cycles``
+     - see README
+   * - DR-5
+     - A 60 ps SRAM clock lead at the slow corner shrinks to about 34 ps at the
+       fast one and misses the macros' 50 ps hold.
+     - medium
+     - The lead is set for the fast corner (at least 45 ps), and the paths into
+       the macros get a 558 ps budget.
+     - hold at FF in the sign-off run; the clock-lead report at both corners
+     - open (clock tree not built yet)
+   * - DR-6
+     - Only the slot order C R R lets the inverse engine reach 768 cycles a
+       plane, and only with at most 26 extra core stages.
+     - medium
+     - Forward order R R C, inverse C R R; the core adds at most 26 stages;
+       ``out_egress`` holds three row pairs.
+     - bench run ``workload`` (``plane_cycles``)
+     - see README
+   * - DR-7
+     - With 2.5 ns in and 2.5 ns out in the 5 ns APB period, a combinational
+       APB path has -150 ps before any gate.
+     - medium
+     - APB outputs come from flip-flops, and no APB input reaches an APB output
+       through logic.
+     - APB output setup in ``func`` at the slow corner
+     - see README
+   * - DR-8
+     - The cell limit of 168,000 lets 252,000 synthesized cells pass the size
+       check, while the sign-off machine fits about 110,000.
+     - medium
+     - No change to the limit. ``LANES`` brings the design to the 84,000-cell
+       estimate, and 110,000 stays a budget of the plan.
+     - first synthesis cell count in :doc:`plan`
+     - see README
+   * - DR-9
+     - Inverse row packing: with a row-only input such as cos(pi y/2), bin 0
+       of row 1 after the column pass is imaginary, and packing two rows puts it
+       into row 0, which doubles row 0. A model that packs the same way passes
+       the bit-exact tests.
+     - high
+     - The imaginary part of bin 0 of each row is zeroed before packing, in the
+       RTL and in the model. The model is checked against a floating-point chain
+       that uses an unpacked real inverse transform.
+     - ``model/check_float.py``; bench run ``rows``
+     - see README
+   * - DR-10
+     - With a fixed slot order, a batch whose successor is offered only after
+       its own results have left never finishes, because its last plane waits
+       behind slots of the next batch.
+     - high
+     - The slot order is a preference. When its slot cannot start and the other
+       kind can, the engine starts the other kind.
+     - bench run ``withhold``
+     - see README
+   * - DR-11
+     - A core reset just after the core took a start, with acknowledge and
+       ``busy`` resolving on different APB edges, leaves start-pending set for
+       good, and every later start is dropped.
+     - medium
+     - Pending is also cleared, and the start reported as dropped, when the
+       synchronized core-ready bit is low with request and acknowledge both
+       low. The minimum core reset covers the synchronizers on both sides.
+     - ``ctrl_tb`` (a synchronizer delayed by one cycle); bench run
+       ``reset_core``
+     - see README

@@ -1,0 +1,175 @@
+Interface
+=========
+
+``fno_tile`` runs one spectral layer of a Fourier neural operator on batches
+of 32 input planes of 32 x 32 INT8 pixels and returns 32 output planes per
+batch. Software writes the shift settings and a batch count over APB and
+starts a run. The tile then takes activations, weights and residuals on three
+AXI4-Stream inputs and returns results on one AXI4-Stream output until the
+last plane of the last batch has left. The numbers are defined in
+:doc:`numerics`.
+
+Ports
+-----
+
+============================  =====  ==========  ===================================================
+Port                          Dir    Clock       Use
+============================  =====  ==========  ===================================================
+``clk``                       in     --          core clock, 1.40 GHz (714 ps)
+``rst_n``                     in     async       core reset, active low
+``apb_pclk``                  in     --          APB clock, 200 MHz, asynchronous to ``clk``
+``apb_presetn``               in     async       APB reset, active low
+``act_tdata[63:0]``           in     ``clk``     eight INT8 pixels of one row, pixel 0 in ``[7:0]``
+``act_tvalid``                in     ``clk``
+``act_tlast``                 in     ``clk``     last beat of a plane
+``act_tready``                out    ``clk``
+``wgt_tdata[255:0]``          in     ``clk``     sixteen complex INT8 weights
+``wgt_tvalid``                in     ``clk``
+``wgt_tlast``                 in     ``clk``     last beat of a batch's weights
+``wgt_tready``                out    ``clk``
+``res_tdata[63:0]``           in     ``clk``     eight INT8 residual pixels, in output order
+``res_tvalid``                in     ``clk``
+``res_tlast``                 in     ``clk``     last beat of a plane
+``res_tready``                out    ``clk``
+``out_tdata[63:0]``           out    ``clk``     eight INT8 result pixels
+``out_tvalid``                out    ``clk``
+``out_tlast``                 out    ``clk``     last beat of a plane
+``out_tready``                in     ``clk``
+``apb_paddr[11:0]``           in     ``apb_pclk``
+``apb_psel``                  in     ``apb_pclk``
+``apb_penable``               in     ``apb_pclk``
+``apb_pwrite``                in     ``apb_pclk``
+``apb_pwdata[31:0]``          in     ``apb_pclk``
+``apb_pstrb[3:0]``            in     ``apb_pclk``   byte enables of a write
+``apb_pready``                out    ``apb_pclk``
+``apb_prdata[31:0]``          out    ``apb_pclk``
+``apb_pslverr``               out    ``apb_pclk``
+``busy``                      out    ``clk``     high while a run is in progress
+``scan_en``                   in     --          scan shift enable
+``test_mode``                 in     --          test mode: resets from the pins, clock gates open
+``scan_in[15:0]``             in     ``clk``     scan chain inputs
+``scan_out[15:0]``            out    ``clk``     scan chain outputs
+============================  =====  ==========  ===================================================
+
+Every stream is AXI4-Stream. A beat is transferred on a rising edge of
+``clk`` where ``tvalid`` and ``tready`` are both high. A sender must hold
+``tdata``, ``tlast`` and ``tvalid`` until the beat is accepted. The tile holds
+``out_tdata``, ``out_tlast`` and ``out_tvalid`` the same way.
+
+Streams
+-------
+
+A batch is 32 planes. A run is ``BATCHES`` batches, sent back to back.
+
+Activations
+    Plane ``c`` of a batch is input channel ``c``. A plane is 128 beats: rows
+    0 to 31, four beats a row, pixels 0 to 7 of the row in the first beat.
+    ``act_tlast`` is high on beat 127 of each plane.
+
+Weights
+    The weights of a batch are 8192 beats in the order in which the lanes use
+    them. For output group ``g`` (channels ``LANES*g`` to ``LANES*g + LANES-1``),
+    then mode ``m`` (0 to 127), then input channel ``c`` (0 to 31), then lane
+    ``l``, the weight ``W[LANES*g + l][c][m]`` takes the next 16 bits: the real
+    part in the lower byte and the imaginary part in the upper one. Beats are
+    filled from bit 0. ``wgt_tlast`` is high on beat 8191 of each batch.
+
+Residuals and results
+    Plane ``o`` is output channel ``o``, in the same row and beat order as the
+    activations. ``res_tlast`` and ``out_tlast`` are high on beat 127 of each
+    plane. The residual of a pixel is added to the result of the same pixel.
+
+The tile counts beats. ``tlast`` does not frame the data: a beat whose
+``tlast`` differs from the count is still used, and sets the stream's error
+bit in ``STATUS``. The error bits are cleared by the next start.
+
+A stream's ``tready`` is low when the tile is idle, when the run has taken all
+of that stream's beats, and while the core is in reset.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. A write takes the bytes
+whose ``apb_pstrb`` bit is set. Every access takes two ``apb_pclk`` cycles
+(no wait states). An address that is not listed answers with
+``apb_pslverr`` high, reads zero and ignores a write.
+
+=======  ==========  ======  =========  ==========================================================
+Offset   Name        Access  Reset      Fields
+=======  ==========  ======  =========  ==========================================================
+0x000    CTRL        W       0          [0] START: 1 requests a run. Reads as zero.
+0x004    STATUS      R/W1C   --         [0] BUSY, [1] READY, [2] DROPPED (write 1 clears),
+                                        [3] ACT_TLAST_ERR, [4] WGT_TLAST_ERR, [5] RES_TLAST_ERR
+0x008    BATCHES     RW      0x1        [7:0] batches in a run
+0x00C    FWD_SHIFT   RW      0x0        [4:0] forward row mask, [12:8] forward column mask
+0x010    INV_SHIFT   RW      0x0        [4:0] inverse column mask, [12:8] inverse row mask
+0x014    OUT_SHIFT   RW      0x0        [4:0] mixer shift, [12:8] output shift
+0x018    INFO        R       LANES      [7:0] number of mixing lanes
+=======  ==========  ======  =========  ==========================================================
+
+``BUSY`` is high from an accepted start until the core has reported the end of
+the run. ``READY`` is the core's ready bit, high once the core is out of reset.
+The shift masks select, bit ``s`` for stage ``s``, the stages of a pass that
+halve their results.
+
+Starting a run
+--------------
+
+A write of 1 to ``START`` is accepted when ``READY`` is high, ``BUSY`` is low
+and ``BATCHES`` is not zero. An accepted start copies the shift registers and
+``BATCHES`` into the core, which raises ``busy`` within 16 ``clk`` cycles. The
+copy is taken when the core takes the start, so a register written while the
+tile is busy changes the next run, not this one.
+
+Any other start is dropped and sets ``DROPPED``. The cases are:
+
+==========================================  ==============================================
+Case                                        Outcome
+==========================================  ==============================================
+start while ``BUSY`` is high                dropped, ``DROPPED`` set, the run goes on
+second start in the transfer after a start  dropped, ``DROPPED`` set, one run
+start while the core is in reset            dropped, ``DROPPED`` set
+start with ``BATCHES`` at zero              dropped, ``DROPPED`` set
+start request still high when the core      acknowledged without a run, ``DROPPED`` set
+leaves reset
+core reset after the core took the start    the run ends, ``BUSY`` falls, ``DROPPED`` set
+but before the APB side saw it start        if the start was not yet seen running
+shift register written while busy           takes effect at the next start
+==========================================  ==============================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own
+synchronizer. ``test_mode`` bypasses both synchronizers.
+
+``rst_n`` alone
+    Clears the whole core: the run ends, every buffer is emptied and ``busy``
+    falls. ``act_tready``, ``wgt_tready``, ``res_tready`` and ``out_tvalid`` go
+    low as soon as ``rst_n`` falls, even with ``clk`` stopped. The APB
+    registers keep their values, ``READY`` reads low and a start is dropped.
+    After the reset, software starts a new run and sends every stream from the
+    start of a batch.
+
+``apb_presetn`` alone
+    Returns the APB registers to their reset values and clears any pending
+    start. ``apb_pready`` is low while it is asserted. A run in progress goes
+    on, and ``BUSY`` reads high in the first transfer after the reset.
+
+Minimum length
+    ``rst_n`` must stay low for at least 6 ``apb_pclk`` cycles and 16 ``clk``
+    cycles, whichever is longer. ``apb_presetn`` must stay low for at least 6
+    ``apb_pclk`` cycles and 16 ``clk`` cycles. Both clocks must run during a
+    reset that is to clear a start in flight.
+
+An access may start in the first ``apb_pclk`` cycle after ``apb_presetn``
+rises, and a stream beat may be offered in the first ``clk`` cycle after
+``rst_n`` rises. The tile takes neither until its synchronizer has released,
+so the first beat can wait up to three cycles.
+
+Throughput
+----------
+
+With every stream ready, the tile returns one output plane every 768 ``clk``
+cycles at 8 lanes and every 4096/``LANES`` cycles at 4 or 2 lanes. A run of
+one batch returns its first result plane after about 60,000 cycles.

@@ -1,0 +1,247 @@
+Tuberose-FNO tile plan
+======================
+
+``fno_tile`` is the spectral-layer tile of a surrogate inference accelerator.
+One tile takes batches of 32 input planes of 32 x 32 INT8 pixels, transforms
+each plane to 128 complex modes, mixes the modes across channels with complex
+INT8 weights, transforms the 32 mixed planes back, adds a residual and returns
+32 INT8 planes. It is hardened flat on ASAP7 at 1.40 GHz as one level with 16
+SRAM macros. The ports and registers are specified in :doc:`interface`, and
+every rounding point in :doc:`numerics`.
+
+Data flow
+---------
+
+Data moves west to east through four stages that overlap by batch. While the
+forward engine transforms batch b+1, the lanes mix batch b and the inverse
+engine returns batch b-1.
+
+============== =================================================================
+Unit           Job
+============== =================================================================
+act_ingress    activation port; gathers two rows (8 beats) into a ping-pong
+               row-pair buffer of flip-flops
+fwd_engine     one FFT core; row pass on two real rows packed as one complex row,
+               split into both rows' bins 0 to 7; column pass on those bins,
+               keeping wavenumbers -8 to 7
+mode_buffer    4 x 256x256, ping-pong by batch; gather of one input channel's
+               mode a cycle into the broadcast register
+weight_stage   weight port; 4 x 128x64 staging banks; raises the stall
+mix_ctrl       issue counter (group, mode, channel); valid and first bits
+mix_lane       one per output channel of a group; complex multiply, exact
+               32-bit accumulate, shift, round and saturate to 16 bits
+mixed_buffer   4 x 256x256, ping-pong by batch
+inv_engine     one FFT core run inverse; column pass with zero padding, corner
+               turn in 2 x 256x32, row pass that rebuilds two real rows
+out_egress     residual and result ports; adds the residual, saturates to INT8
+apb_regs       registers in the ``apb_pclk`` domain
+tile_ctrl      start, run sequencing and ``busy`` in the ``clk`` domain
+============== =================================================================
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_256x256``, ``sram_256x32``, ``sram_128x64``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``. Both engines use one module, ``fft_core``.
+
+Schedule and throughput
+-----------------------
+
+The FFT core is a radix-2 single-path delay-feedback pipeline. It takes one
+complex sample a cycle, so a 32-point transform occupies it for 32 cycles.
+A plane needs 16 row transforms (two real rows each) and 8 column transforms
+(bins 0 to 7), so each engine spends
+
+.. math:: (16 + 8) \times 32 = 768 \text{ cycles a plane.}
+
+The forward engine interleaves rows of plane p with columns of plane p-1 in
+the slot order R R C, and the inverse engine columns of plane o with rows of
+plane o-1 in the order C R R. A transform starts only when its whole input is
+present and room for its whole output is reserved, so neither engine stalls
+inside a transform. The slot order is a preference. When the next slot in the
+order cannot start and the other kind can, the engine starts the other kind.
+This keeps the engine busy at a batch boundary where the next batch's input
+is not offered yet, for example when software sends batch b+1 only after it
+has received batch b.
+
+The lanes mix one group of ``LANES`` output channels at a time. For each mode
+m (128) and input channel c (32), in that order, the gather broadcasts
+``X[c][m]`` and each lane adds ``X[c][m] W[o][c][m]`` to its accumulator. A
+group takes 128 x 32 = 4,096 issue cycles and a batch 32/``LANES`` groups.
+
+============  =====================  =====================  ============
+``LANES``     mixer cycles a batch   engine cycles a batch  plane rate
+============  =====================  =====================  ============
+8             16,384                 24,576                 768
+4             32,768                 24,576                 1,024
+2             65,536                 24,576                 2,048
+============  =====================  =====================  ============
+
+At 8 lanes the engines set the rate. At 4 lanes or fewer the mixer sets it at
+4,096/``LANES`` cycles a plane.
+
+Memories
+--------
+
+============================  ===============================  ================  ===========================
+Macros                        Use                              Word              Address
+============================  ===============================  ================  ===========================
+2 x fakeram7_256x32           forward row bins, a plane a bank one complex bin     row x 8 + bin
+4 x fakeram7_256x256          modes of 32 input planes, two    8 modes of one    channel x 16 + mode / 8
+                              macros a bank                    channel
+4 x fakeram7_128x64           weight staging, two macros a     issue cycles of   word within a 128-word bank
+                              bank                             all lanes
+4 x fakeram7_256x256          mixed modes of 32 output         mode(s) of a      group x 128/P + mode / P
+                              planes, two macros a bank        group's channels
+2 x fakeram7_256x32           inverse corner turn, a plane a   one complex value column x 32 + row
+                              bank
+============================  ===============================  ================  ===========================
+
+A complex value is stored with the real part in the lower half. In a
+256-bit word, slot ``i`` is bits ``32i+31`` to ``32i``. The ninth address bit
+of a 512-word bank picks the macro.
+
+- A mode word holds modes ``8w`` to ``8w+7`` of one channel, mode ``m`` in
+  slot ``m mod 8``.
+- A mixed word holds ``P = 8/LANES`` consecutive modes of the ``LANES``
+  channels of one group: lane ``l`` of mode ``m`` is in slot
+  ``(m mod P) LANES + l``. A batch is 512 words at every lane count, and every
+  write fills a whole word, because the macros have no write mask.
+- A weight bank is 128 words of 128 bits (two 64-bit macros). A 256-bit beat
+  is written as two words on two cycles. At 8 lanes a word is one issue cycle,
+  and the stream can deliver one beat every two cycles, which is the lanes'
+  rate. At fewer lanes a word packs 8/``LANES`` issue cycles.
+
+Each bank is owned by one writer or one reader at a time. A full flag, set by
+the writer after its last word and cleared by the reader after its last read,
+hands it over. The mixer looks at the next weight bank's flag ahead of the
+boundary, so a handover between full banks costs no cycle.
+
+Mixing pipeline and the accumulate loop
+---------------------------------------
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+I0     issue counter (group, mode, channel); a bubble when the weight bank
+       for this cycle is not full
+I1     mode and weight SRAM reads
+G      8:1 select beside each mode macro, 2:1 between the bank's two macros,
+       into the broadcast register; weights into each lane's register
+B      broadcast register to every lane; partial products of the four
+       16 x 8 multiplies
+P      real and imaginary product sums, 25 bits
+A      ``acc <= first ? prod : acc + prod`` when valid, hold when not
+R      after channel 31: shift, round half-to-even, saturate to 16 bits,
+       pack into a mixed-buffer word
+=====  ===================================================================
+
+A stall does not freeze the pipeline. I0 stops issuing and a bubble travels
+with the data, so no SRAM read is ever held. The valid and first bits that
+reach stage A are registered once and drive every lane directly. The add, the
+first-channel clear and the hold stay in one cycle, with no interleaving,
+retiming or timing exception. The loop is a flip-flop, a 32-bit adder and two
+2:1 selects, about 350 ps at the slow corner against 693 ps.
+
+Clocks, resets and crossings
+----------------------------
+
+- ``clk`` is the only clock of the datapath. Lane and buffer registers are
+  gated through ``clock_gate`` (an ICG cell) by their valid or write enable.
+  In scan shift and in test mode the gates are held open.
+- The APB registers run on ``apb_pclk``. ``apb_prdata``, ``apb_pready`` and
+  ``apb_pslverr`` come straight from flip-flops, because 2.5 ns of input
+  delay and 2.5 ns of output delay leave nothing for logic in the 5 ns period.
+- A start crosses to ``clk`` as a four-phase request and acknowledge through
+  two-flop synchronizers. The shift registers and the batch count are held
+  data, copied into the core domain when the core takes the request.
+- The core takes a request only after it has seen the synchronized request
+  low since its own reset. A request that is already high when the core leaves
+  reset is acknowledged without a run and reported as dropped.
+- The APB side keeps a start-pending bit, set by an accepted start and cleared
+  when the synchronized ``busy`` has been seen high or a drop is reported. It
+  is also cleared, and the start reported as dropped, when the synchronized
+  core-ready bit is low while the request and the acknowledge are both low.
+  Without that rule, a core reset just after the core took a start can leave
+  pending set for good when the acknowledge and ``busy`` resolve on different
+  APB edges.
+- Each reset asserts asynchronously and releases through its own
+  ``reset_sync``. Functional flip-flops have synchronous resets, because the
+  ASAP7 scan flip-flops have none. ``act_tready``, ``wgt_tready``,
+  ``res_tready``, ``out_tvalid`` and ``apb_pready`` are gated beside their
+  ports by the asynchronously asserted reset of their domain, so no port
+  takes a transfer while the logic behind it is in reset, even with its clock
+  stopped.
+
+Timing budget at the slow corner
+--------------------------------
+
+The slow corner is SS, 0.63 V, 100 C with 5% derating on cells and wires, and
+10% on the SRAM macros, whose views are typical only.
+
+==========================  ==========================================================
+Path                        Budget
+==========================  ==========================================================
+core period                 714 - 21 ps uncertainty = 693 ps
+SRAM read to register       240 ps clock-to-output (218 ps and 10% derate), then
+                            the select and the wire; the early SRAM clock adds its lead
+accumulate loop             flip-flop, 32-bit add, clear and hold selects, about 350 ps
+stream ports                286 ps outside, so each stream is registered beside its pins
+APB ports                   2.5 ns outside in a 5 ns period, so every APB path starts
+                            or ends at a flip-flop
+into the SRAMs              693 - 80 ps lead - 55 ps macro setup = 558 ps
+==========================  ==========================================================
+
+The SRAM clock pins are taken off the tree builder and hung on a branch that
+arrives at least 45 ps ahead of the register clock at the fast corner, which
+is about 80 ps at the slow one. The lead is built from buffer delay and
+shrinks at FF, so it is set for FF. The macros' 50 ps hold is then met
+without thousands of delay buffers, and the read paths gain the lead.
+
+Floorplan
+---------
+
+The macros take 25,193 um2: eight 256x256 macros of 33.25 x 84 um, four
+256x32 macros of 8.36 x 42 um and four 128x64 macros of 16.72 x 21.6 um. The
+core is sized from the synthesized netlist at 63% utilization (standard cells
+and macros over the core area) with an outline of 1.4:1 and the long side
+south. With about 10,000 um2 of cells the estimate is
+
+.. math:: \frac{25{,}193 + 10{,}000}{0.63} = 55{,}900 \text{ um}^2,
+   \quad H = \sqrt{55{,}900 / 1.4} = 200 \text{ um}, \quad W = 280 \text{ um}.
+
+- The forward engine, its row-pair buffer and its row-bin macros take the
+  west strip. The mode buffer is a 2 x 2 block east of it. The lanes and the
+  weight-staging macros sit in a central column. The mixed buffer is a 2 x 2
+  block east of the lanes, and the inverse engine, its corner-turn macros and
+  the output stage take the east strip.
+- The 256x256 macros have their pins on one vertical edge (M4). In each 2 x 2
+  block the column nearer the lanes faces the lanes and the other column faces
+  its engine, back to back. A 2 x 2 block is 66.5 x 168 um.
+- Buses that cross a macro go over it east to west on M6, the only
+  horizontal signal layer above the macros' M1 to M4 blockage.
+- Every stream is on the south edge in the stream router's order, west to
+  east: ``act_*``, ``wgt_*``, ``res_*``, ``out_*``; within a stream ``tdata``
+  from bit 0, then ``tlast``, ``tvalid``, ``tready``. APB, ``busy``, the
+  clocks, the resets and the test pins are on the west edge.
+- The broadcast register and the stage-A control register sit at the middle
+  of the lane column, so every lane is within about 100 um of them.
+
+Power and threshold voltage
+---------------------------
+
+The rails run on M1 and M2, a mesh on M5 and M6, and the tile's supply pins
+are straps on M8, at most 40 um apart for each rail. Signal routing stops at
+M7. The chip's M9 straps cross the M8 straps every 40 um, and the drop
+analysis is fed only at those crossings. Macro power is counted as 3.5 mW for
+each 256x256 macro and 1.2 mW for each smaller one (estimates). LVT is the
+base library and carries the flip-flops and the clock tree. SLVT may take up
+to 25% of the cells on critical paths.
+
+Test
+----
+
+Full scan in 16 chains within 10% of each other, stitched by location after
+global placement. ``scan_en`` selects shift. ``test_mode`` bypasses the reset
+synchronizers, so the tester owns both resets, and holds the clock gates
+open. In the ``shift`` mode both clocks run at 10 ns. A chain that passes from
+APB flip-flops to core flip-flops gets a lockup latch, and no chain ends on a
+synchronizer's first stage. The SRAMs are not scanned.
