@@ -124,6 +124,28 @@ Check against floating point
 ``model/check_float.py`` runs the fixed-point model against a floating-point
 chain of numpy transforms: ``rfft`` along rows, ``fft`` along columns, the
 same mixing, ``ifft`` along columns and ``irfft`` along rows with the same
-zero padding. With all shift masks at zero and the scale factors of the
-fixed-point chain divided out, the two agree within the rounding of the
-fixed-point chain.
+zero padding. With the fewest shift bits that keep every stored value
+from saturating (the defaults below) and the scale factors of the
+fixed-point chain divided out, the two agree within the rounding noise of
+the fixed-point chain, which the check estimates from each rounding point.
+
+Default shift settings
+----------------------
+
+These register values suit uniformly random pixels and residuals in -32 to
+31 with weight parts in -16 to 15. They are not the reset values, which are
+zero. Each pass shifts in its first stages, which keeps the sums inside the
+core small and costs little precision, because the core input has at least
+two zero low bits.
+
+=============  ========  =============================================
+Register       Value     Fields
+=============  ========  =============================================
+``FWD_SHIFT``  0x0307    row mask 0x07, column mask 0x03
+``INV_SHIFT``  0x0303    column mask 0x03, row mask 0x03
+``OUT_SHIFT``  0x0906    mixer shift 6, output shift 9
+=============  ========  =============================================
+
+With such data no stored value saturates, the largest values reach about
+half of their range, and about 0.4% of the output pixels saturate. Taking
+any one shift away makes some stored value saturate.
