@@ -1,0 +1,56 @@
+BUILD = build/fno_tile
+THREADS = 8
+LANES = 8
+RTL = $(sort $(wildcard rtl/*.sv))
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place check-floorplan test-floorplan FORCE
+
+synth: $(BUILD)/synth/fno_tile.v
+floorplan: $(BUILD)/floorplan/fno_tile.odb
+place: $(BUILD)/place/fno_tile.odb
+
+# STAGE INPUTS
+# A stage runs again only when the content of its inputs or its settings changes. Each stamp lists
+# them with their checksums, and is rewritten only when that list differs.
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl tools/tools.mk
+SYNTH_INPUTS = tools/synth.tcl constraints/fno_tile_func.sdc tools/tools.mk $(RTL)
+FLOORPLAN_INPUTS = $(BUILD)/synth/fno_tile.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+PLACE_INPUTS = $(BUILD)/floorplan/fno_tile.def flow/place.tcl flow/scan.tcl constraints/fno_tile_func.sdc $(FLOW_COMMON)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+# FLOORPLAN AND SCAN RULES
+CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/floorplan/fno_tile.def openroad -exit scripts/check_floorplan.tcl
+PLANTED_FAULTS = macro_halo macro_face south_pins west_pins scan_chain
+
+check-floorplan: $(BUILD)/place/fno_tile.def
+	PLACED_DEF=$(BUILD)/place/fno_tile.def $(CHECK_FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \
+	status=$$?; grep "^FAIL\|^floorplan check" $(BUILD)/place/check_floorplan.log; exit $$status
+
+# The check must also fail on a copy of the placed layout with one planted fault for each of five rules.
+test-floorplan: check-floorplan
+	mkdir -p $(BUILD)/tests
+	PLACED_DEF=$(BUILD)/place/fno_tile.def BAD_DEF=$(BUILD)/tests/bad_floorplan.def \
+	  openroad -exit tests/floorplan/make_bad_floorplan.tcl > $(BUILD)/tests/make_bad_floorplan.log 2>&1
+	! PLACED_DEF=$(BUILD)/tests/bad_floorplan.def $(CHECK_FLOORPLAN) > $(BUILD)/tests/bad_floorplan.log 2>&1
+	@caught=0; missed=0; \
+	for rule in $(PLANTED_FAULTS); do \
+	  if grep -q "^FAIL $$rule:" $(BUILD)/tests/bad_floorplan.log; then caught=$$((caught + 1)); \
+	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "$$caught passed, $$missed failed"; test $$missed -eq 0

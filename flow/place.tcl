@@ -1,0 +1,63 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/scan.tcl
+set build_dir $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+read_db $build_dir/floorplan/fno_tile.odb
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# DFFHQx4 has no scan twin. The weak xp and x1p cells stay out to ease routing.
+set_dont_use {DFFHQx4_ASAP7_75t_* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
+
+file mkdir $build_dir/place
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/place/$name.odb
+  write_def $build_dir/place/$name.def
+}
+
+# SCAN FLOPS
+swap_scan_flops
+write_stage scan
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chain_count $lockup_cell
+write_stage global
+
+# PORT BUFFERS
+# buffer_ports passes over inputs under case analysis, so the two test inputs get theirs by hand.
+buffer_ports
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[ord::get_db_block] findBTerm $port] getNet] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+write_stage repair
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+write_stage fno_tile
+
+# REPORTS
+estimate_parasitics -placement
+set report $build_dir/place/timing.rpt
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+puts [format "place: WNS %.1f ps, TNS %.1f ps" $wns $tns]
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} >> $report
