@@ -135,7 +135,21 @@ leaves reset
 core reset after the core took the start    the run ends, ``BUSY`` falls, ``DROPPED`` set
 but before the APB side saw it start        if the start was not yet seen running
 shift register written while busy           takes effect at the next start
+start in the 2 to 3 APB cycles after        accepted on the old ``READY``, then reported
+``rst_n`` falls                             dropped; no run starts
 ==========================================  ==============================================
+
+Software writes 1 to ``DROPPED`` to clear it. A drop reported in the same
+cycle as that write leaves ``DROPPED`` set, so no drop is lost.
+
+While a start's request is still up when ``rst_n`` falls, ``BUSY`` stays high
+and ``READY`` low until the core leaves reset and answers the request with a
+drop. If the APB side had already seen the acknowledge, ``BUSY`` falls and
+``DROPPED`` is set during the reset.
+
+The error bits of ``STATUS`` are cleared when the core takes a start and
+reach ``STATUS`` about three APB cycles later, so a read right after a start
+can still show the previous run's errors.
 
 Resets
 ------
