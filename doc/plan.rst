@@ -225,6 +225,26 @@ south. With about 10,000 um2 of cells the estimate is
 - The broadcast register and the stage-A control register sit at the middle
   of the lane column, so every lane is within about 100 um of them.
 
+Size and lane count
+-------------------
+
+The first synthesis of the whole RTL (commit ``992d888``, run 001 in
+``runs/``) gave these counts at the slow corner's libraries:
+
+=========  =======  =======  ==========  ===========  ======
+``LANES``  Cells    Logic    Flip-flops  Clock gates  Macros
+=========  =======  =======  ==========  ===========  ======
+8          73,282   57,341   15,724      201          16
+4          63,456   48,718   14,544      178          16
+2          57,242   43,233   13,827      166          16
+=========  =======  =======  ==========  ===========  ======
+
+The two FFT engines take about 41,000 cells with their cores, and each lane
+about 2,800. We keep ``LANES`` at 8, which is nearest the 84,000-cell estimate
+and well inside the sign-off machine's fit of about 110,000 cells. Placed and
+repaired at 8 lanes, the tile has 77,665 standard cells besides taps, 20.1% of
+them SLVT.
+
 Power and threshold voltage
 ---------------------------
 

@@ -1,0 +1,12 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the slow
+corner (setup) or the fast corner (hold); area is the standard-cell and macro
+area in um2.
+
+=====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
+Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Record
+=====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
+001    992d888  placement   +22.3  0      --      --        --     37,959  :doc:`001_first_placement`
+=====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
