@@ -54,3 +54,7 @@ test-floorplan: check-floorplan
 	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+
+# TESTS
+include tests/unit/unit.mk
+include tests/tests.mk
