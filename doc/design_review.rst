@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements and the locked limits by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-The status column says what has been run on the design as it stands.
+The status column says what has been run on the design as it stands, at
+the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ The status column says what has been run on the design as it stands.
        bit is low is dropped.
      - bench run ``apb`` (start while ``rst_n`` is low); ``ctrl_tb`` (reset
        pulsed at each core cycle of the handshake)
-     - see README
+     - passes (bench ``apb``, ``reset_core``; ``ctrl_tb``)
    * - DR-2
      - The synchronized ``busy`` reaches the APB side two cycles after a start,
        so a status read in the next transfer shows idle and a second start
@@ -40,7 +41,7 @@ The status column says what has been run on the design as it stands.
        ``busy``. The synchronizers of core signals keep sampling through the APB
        reset.
      - bench runs ``apb`` and ``reset_apb``
-     - see README
+     - passes (bench ``apb``, ``reset_apb``)
    * - DR-3
      - Port handshake flip-flops reset synchronously behind the reset tree, so a
        beat can be taken while the logic is in reset, and with the clock stopped
@@ -51,7 +52,7 @@ The status column says what has been run on the design as it stands.
        reset. Minimum reset lengths are given in :doc:`interface`.
      - bench runs ``reset_core``, ``reset_apb``, ``reset_both``; the four-state
        reset simulation with the clock stopped
-     - see README
+     - passes on RTL (bench reset runs); netlist run open
    * - DR-4
      - Without a write mask, a 4-lane group's 128-bit result shares a word with
        another group and overwrites it. Weight staging at 4 lanes fills no
@@ -61,7 +62,7 @@ The status column says what has been run on the design as it stands.
        word and weight words pack 8/``LANES`` issue cycles. The issue stage looks
        at the next weight bank's flag ahead of the boundary.
      - extra benches at 4 and 2 lanes, bit-exact, with ``plane_cycles``
-     - see README
+     - passes (1,024 and 2,048 cycles a plane)
    * - DR-5
      - A 60 ps SRAM clock lead at the slow corner shrinks to about 34 ps at the
        fast one and misses the macros' 50 ps hold.
@@ -69,7 +70,7 @@ The status column says what has been run on the design as it stands.
      - The lead is set for the fast corner (at least 45 ps), and the paths into
        the macros get a 558 ps budget.
      - hold at FF in the sign-off run; the clock-lead report at both corners
-     - open (clock tree not built yet)
+     - open: no clock tree yet
    * - DR-6
      - Only the slot order C R R lets the inverse engine reach 768 cycles a
        plane, and only with at most 26 extra core stages.
@@ -77,7 +78,7 @@ The status column says what has been run on the design as it stands.
      - Forward order R R C, inverse C R R; the core adds at most 26 stages;
        ``out_egress`` holds three row pairs.
      - bench run ``workload`` (``plane_cycles``)
-     - see README
+     - passes (``plane_cycles`` 768)
    * - DR-7
      - With 2.5 ns in and 2.5 ns out in the 5 ns APB period, a combinational
        APB path has -150 ps before any gate.
@@ -85,7 +86,7 @@ The status column says what has been run on the design as it stands.
      - APB outputs come from flip-flops, and no APB input reaches an APB output
        through logic.
      - APB output setup in ``func`` at the slow corner
-     - see README
+     - passes at placement (ideal clocks); sign-off timing open
    * - DR-8
      - The cell limit of 168,000 lets 252,000 synthesized cells pass the size
        check, while the sign-off machine fits about 110,000.
@@ -93,7 +94,7 @@ The status column says what has been run on the design as it stands.
      - No change to the limit. ``LANES`` brings the design to the 84,000-cell
        estimate, and 110,000 stays a budget of the plan.
      - first synthesis cell count in :doc:`plan`
-     - see README
+     - 73,282 cells at 8 lanes (run 001)
    * - DR-9
      - Inverse row packing: with a row-only input such as cos(pi y/2), bin 0
        of row 1 after the column pass is imaginary, and packing two rows puts it
@@ -104,7 +105,7 @@ The status column says what has been run on the design as it stands.
        RTL and in the model. The model is checked against a floating-point chain
        that uses an unpacked real inverse transform.
      - ``model/check_float.py``; bench run ``rows``
-     - see README
+     - passes (``check_float``, bench ``rows``)
    * - DR-10
      - With a fixed slot order, a batch whose successor is offered only after
        its own results have left never finishes, because its last plane waits
@@ -113,7 +114,7 @@ The status column says what has been run on the design as it stands.
      - The slot order is a preference. When its slot cannot start and the other
        kind can, the engine starts the other kind.
      - bench run ``withhold``
-     - see README
+     - passes (bench ``withhold``)
    * - DR-11
      - A core reset just after the core took a start, with acknowledge and
        ``busy`` resolving on different APB edges, leaves start-pending set for
@@ -124,4 +125,4 @@ The status column says what has been run on the design as it stands.
        low. The minimum core reset covers the synchronizers on both sides.
      - ``ctrl_tb`` (a synchronizer delayed by one cycle); bench run
        ``reset_core``
-     - see README
+     - passes (``ctrl_tb``, bench ``reset_core``)

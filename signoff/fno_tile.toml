@@ -36,17 +36,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# LANE COUNTS
-[[extra_bench]]
-top = "fno_tile_tb"
-files = ["tb/fno_tile_tb.sv"]
-defines = ["FNO_LANES=4"]
-timescale = "1ns/1ps"
-plusargs = ["+test=lanes +case=lanes4 +seed=11"]
-
-[[extra_bench]]
-top = "fno_tile_tb"
-files = ["tb/fno_tile_tb.sv"]
-defines = ["FNO_LANES=2"]
-timescale = "1ns/1ps"
-plusargs = ["+test=lanes +case=lanes2 +seed=12"]

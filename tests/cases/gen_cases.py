@@ -48,6 +48,13 @@ def read_runs(design_path, config_path):
             lanes = bench_lanes(extra.get("defines"))
             for line in extra.get("plusargs", []):
                 runs.append((line, lanes))
+
+    # runs at other lane counts, which the Makefile's lanes target builds and runs
+    lane_path = os.path.join(os.path.dirname(design_path), "tests", "lane_runs.json")
+    if os.path.exists(lane_path):
+        with open(lane_path) as handle:
+            for entry in json.load(handle):
+                runs.append((entry["plusargs"], int(entry["lanes"])))
     return runs
 
 
