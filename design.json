@@ -71,7 +71,7 @@
   "plusargs": [
    "+test=workload +case=workload +batches=2 +seed=1",
    "+test=stress +case=stress +seed=2 +amp=1 +wamp=3",
-   "+test=starve +case=starve +seed=3 +fwd_shift=0x0B15 +inv_shift=0x1311 +out_shift=0x0607",
+   "+test=starve +case=starve +batches=3 +seed=3 +fwd_shift=0x0B15 +inv_shift=0x1311 +out_shift=0x0607",
    "+test=reset_core +case=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
    "+test=reset_apb +case=reset_apb +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset_both +case=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
