@@ -1,0 +1,249 @@
+set netlist $::env(NETLIST)
+set corner $::env(CORNER)
+set report_file $::env(REPORT)
+set sdc_file constraints/fno_tile_func.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# CORNER
+# Setup is judged at the slow corner and hold at the fast one.
+switch $corner {
+  slow {
+    set process SS
+    set check setup
+    set path_delay max
+  }
+  fast {
+    set process FF
+    set check hold
+    set path_delay min
+  }
+  default {
+    error "loop report: CORNER is $corner, not slow or fast"
+  }
+}
+
+# LIBRARIES
+# The SRAM views are in nanoseconds, so they come last and the cells set the time unit.
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# DESIGN
+if {[string match *.def $netlist]} {
+  if {[info commands read_def] eq ""} {
+    error "loop report: $netlist is a layout, which only OpenROAD reads"
+  }
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_128x64} {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_def $netlist
+} else {
+  read_verilog $netlist
+  link_design fno_tile
+}
+
+# Taps, fill and decaps are the only cells without timing.
+set unlinked {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell liberty_cell] in {"" NULL} && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    lappend unlinked $master
+  }
+}
+if {[llength $unlinked]} {
+  error "loop report: [llength $unlinked] cells have no timing view: [lrange [lsort -unique $unlinked] 0 9]"
+}
+
+# CLOCKS
+# After the tree is built the clock port drives a few root buffers, before it every register.
+set clock_loads [llength [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
+set ::clock_tree_built [expr {$clock_loads <= 8}]
+read_sdc $sdc_file
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  set clock_state "propagated through the tree"
+} else {
+  set clock_state "ideal, no tree"
+}
+
+# PARASITICS
+# A layout without SPEF is extracted when it is routed, and estimated from placement when not.
+proc routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set wire_state "extracted from $::env(SPEF)"
+} elseif {[string match *.def $netlist] && [routed]} {
+  # Parasitics extracted in the session reach the timer only by way of a SPEF file.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file [file rootname $report_file].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  set wire_state "extracted from the routed layout"
+} elseif {[string match *.def $netlist]} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set wire_state "estimated from placement"
+} else {
+  set wire_state "none"
+}
+
+# ACCUMULATOR REGISTERS
+# Each lane's accumulator is acc_re and acc_im in mix_lane, 32 bits each.
+set lane_pattern {^gen_lane\[([0-9]+)\]\.u_mix_lane\.(acc_re|acc_im)\[([0-9]+)\]}
+set control_pattern {^u_mix_ctrl\.(acc_valid|acc_first)(\$|$)}
+set lanes {}
+set valid_registers {}
+set first_registers {}
+foreach cell [all_registers -cells] {
+  set name [string map {\\ {}} [get_full_name $cell]]
+  if {[regexp $lane_pattern $name -> lane]} {
+    dict lappend lanes $lane $cell
+  } elseif {[regexp $control_pattern $name -> control]} {
+    if {$control eq "acc_valid"} {
+      lappend valid_registers $cell
+    } else {
+      lappend first_registers $cell
+    }
+  }
+}
+set lane_count [dict size $lanes]
+if {$lane_count ni {2 4 8}} {
+  error "loop report: accumulators found in $lane_count lanes, not 2, 4 or 8"
+}
+dict for {lane cells} $lanes {
+  if {[llength $cells] != 64} {
+    error "loop report: lane $lane has [llength $cells] accumulator registers, not 64"
+  }
+}
+if {![llength $valid_registers] || ![llength $first_registers]} {
+  error "loop report: no acc_valid or acc_first register in u_mix_ctrl"
+}
+
+# LANE CLOCK GATES
+# The accumulator's clock is followed back through the tree's buffers to the gate that holds it.
+proc clock_gate_of {register} {
+  set pin [get_pins -of_objects $register -filter "is_register_clock"]
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "loop report: the clock of [get_full_name $register] has no single driver"
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell liberty_cell]
+    if {[string match ICG* [get_property $master name]]} {
+      return $cell
+    }
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      error "loop report: the clock of [get_full_name $register] comes from [get_full_name $cell], which is no clock gate"
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+set gate_enables {}
+dict for {lane cells} $lanes {
+  set gates {}
+  foreach cell $cells {
+    set gate [clock_gate_of $cell]
+    dict set gates [get_full_name $gate] $gate
+  }
+  if {[dict size $gates] != 1} {
+    error "loop report: lane $lane accumulator is clocked by [dict size $gates] gates"
+  }
+  dict set gate_enables $lane [get_pins -of_objects [dict values $gates] -filter "name == ENA"]
+}
+
+# PATHS
+# The worst path into each endpoint, for each way the loop closes: from the accumulator through
+# the add and the first-channel select back to its D pins, from the valid and first registers
+# to the same D pins, and from them to the enable of the lane's accumulator clock gate.
+set report [open $report_file w]
+puts $report "Accumulate loop, $check at the $corner corner"
+puts $report "netlist $netlist"
+puts $report "clocks $clock_state, wires $wire_state"
+puts $report "$lane_count lanes, 64 accumulator registers each\n"
+puts $report [format "%-6s %-8s %10s  %-48s %s" lane loop slack_ps startpoint endpoint]
+
+set worst {}
+set path_count 0
+set negative 0
+dict for {lane cells} $lanes {
+  set data_pins [get_pins -of_objects $cells -filter "direction == input && name == D"]
+  if {[llength $data_pins] != 64} {
+    error "loop report: lane $lane has [llength $data_pins] accumulator D pins, not 64"
+  }
+  set controls [concat $valid_registers $first_registers]
+  set loops [list \
+    add $cells $data_pins 64 \
+    control $controls $data_pins 64 \
+    gate $controls [dict get $gate_enables $lane] 1]
+  foreach {loop from to expected} $loops {
+    set ends [find_timing_paths -from $from -to $to -path_delay $path_delay \
+      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set found 0
+    foreach path_end $ends {
+      if {[$path_end is_unconstrained]} {
+        continue
+      }
+      set slack [get_property $path_end slack]
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end [get_property $path_end endpoint]
+      puts $report [format "%-6s %-8s %10.1f  %-48s %s" $lane $loop $slack $start [get_full_name $end]]
+      incr found
+      if {$slack < 0} {
+        incr negative
+      }
+      if {![dict exists $worst $loop] || $slack < [lindex [dict get $worst $loop] 0]} {
+        dict set worst $loop [list $slack $from $end]
+      }
+    }
+    if {$found != $expected} {
+      error "loop report: lane $lane has $found timed $loop paths, not $expected"
+    }
+    incr path_count $found
+  }
+}
+
+# WORST PATHS
+puts $report ""
+dict for {loop entry} $worst {
+  lassign $entry slack from end
+  puts $report "Worst $loop path, slack [format %.1f $slack] ps"
+  close $report
+  report_checks -from $from -to $end -path_delay $path_delay -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report_file
+  set report [open $report_file a]
+}
+close $report
+
+# VERDICT
+set summary [join [lmap {loop entry} $worst {format "%s %.1f ps" $loop [lindex $entry 0]}] ", "]
+if {$negative} {
+  puts "loop report: FAIL $check $corner, $negative of $path_count paths below zero slack; worst $summary"
+  exit 1
+}
+puts "loop report: PASS $check $corner, $path_count paths; worst $summary"
