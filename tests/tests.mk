@@ -11,7 +11,7 @@ test-cases:
 
 # SIGN-OFF GROUPS
 SIGNOFF_CONFIG = signoff/fno_tile.toml
-SIGNOFF_FUNCTION = lock,design,bench
+SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function

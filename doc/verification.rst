@@ -1,0 +1,104 @@
+Verification
+============
+
+The tile is verified against the reference model in ``model/fno_ref.py``,
+which follows :doc:`numerics` rounding point by rounding point. The
+top-level testbench is written from :doc:`interface` and :doc:`numerics`
+alone. It makes its stream inputs with the generators described below,
+compares every result beat, in order, with the model's expected file in
+``tests/cases/``, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Test data
+---------
+
+Each stream has its own xorshift32 generator, seeded with
+``(seed * 2654435761 + k * 2246822519) mod 2**32`` for ``k`` = 1
+(activations), 2 (weights) and 3 (residuals). Each 32-bit word of a beat
+takes the next output, bits ``[31:0]`` first. Pixel bytes are shifted right
+arithmetically by ``+amp`` (default 2) and weight bytes by ``+wamp`` (default
+3). ``+pattern=rows`` replaces the data with a plane that varies only by row,
+``round(64 cos(pi y / 2))``, unit weights on the diagonal and zero residuals.
+``tests/cases/gen_cases.py`` reads the run list from ``design.json`` and
+``tests/lane_runs.json`` and writes one expected file for each ``+case``;
+``--check`` fails when one is missing or stale.
+
+Top-level runs
+--------------
+
+The sign-off runs the first ten at 8 lanes. ``make lanes`` builds the same
+bench with ``FNO_LANES`` at 4 and 2 and runs the last two.
+
+============  ===================================================================
+Run           What it checks
+============  ===================================================================
+workload      two batches at full rate; prints ``FIGURE plane_cycles``, the
+              slowest of the activation, weight and result rates a plane
+              (the run's last plane left out), and fails above 768
+stress        random bursts, gaps and backpressure on all four streams, with
+              saturating data
+starve        three batches with weights at about half the lanes' rate and long
+              pauses
+reset_core    ``rst_n`` alone at each of 28 cycles after a start write, and aimed
+              at an open input beat; then a fresh run, bit-exact
+reset_apb     ``apb_presetn`` alone at each cycle of the handshake; BUSY in the
+              first transfer after it; the run completes bit-exact
+reset_both    both resets together, aimed at an outgoing beat; a fresh run
+apb           reset values, INFO, unlisted addresses, strobes, BATCHES 0, start
+              in reset, two starts back to back, start while busy, registers
+              written while busy
+tlast         wrong ``tlast`` on each input stream; data still used, error bits
+              set and cleared by the next start
+withhold      batch 1 offered only after batch 0's last result
+rows          the row pattern, whose outputs are exactly half the inputs
+lanes4        4 lanes, bit-exact, at most 1,024 cycles a plane
+lanes2        2 lanes, bit-exact, at most 2,048 cycles a plane
+============  ===================================================================
+
+Every run also checks the stream-hold properties on all four streams, that
+``busy`` is high 16 cycles after an accepted start, rises only then and does
+not fall before the last result beat, that no beat is taken during a reset,
+and a watchdog of 50,000 cycles without progress. Verilator 5.046 rejects
+``##[m:n]``, ``until`` and the repetition operators, so the properties are
+written with ``$past``, ``$rose`` and counters.
+
+Unit benches
+------------
+
+``make unit`` runs 51 runs of five unit benches in ``tests/unit/``: the FFT
+core against ``fft32`` in both directions with every shift mask and multiply
+ties, the forward path, the inverse path and the mixer at every lane count
+with gaps, late batches and resets, and the control bench with synchronizer
+skew and resets at every cycle of the start handshake.
+
+Mutants
+-------
+
+The sign-off's mutant check passes (run on commit ``093172f``). Three
+mutants survive:
+
+- ``mixed_buffer``: ``run_start`` stuck at 0 in the clear of the full flags.
+  The flags are always empty when a run can start, because a run ends only
+  when the last bank has been read, and a reset clears them too. No input
+  reaches the difference.
+- ``fno_tile``: ``test_mode`` stuck at 0 in the clock-gate test enable. The
+  bench holds ``test_mode`` and ``scan_en`` low, as in functional use. The
+  scan shift simulation of the layout runs with the gates held open, but it
+  does not run on the RTL. Not answered yet.
+- ``reset_sync``: the first flop stuck at 1, which releases the core reset one
+  cycle early. The release time is not visible at the ports to the cycle,
+  because every stream is idle and ``READY`` reaches the APB side through a
+  synchronizer. Not answered yet.
+
+A fourth survivor, an early release of the mode bank, was answered by
+running the starved case over three batches.
+
+Known weaknesses
+----------------
+
+- The bench holds ``test_mode`` and ``scan_en`` low, so test-mode behaviour is
+  covered only by the scan shift simulation of the layout.
+- The reset runs reach a random start state in Verilator through its
+  ``+verilator+rand+reset`` options among the plusargs, which can replace a
+  start state chosen on the command line.
+- The 4- and 2-lane runs are not part of the sign-off's bench, coverage or
+  mutant checks, because the sign-off reads the RTL at its default lane count.
