@@ -4,6 +4,14 @@ LAYOUT = laypnr
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# CLOCK TREE OPTIONS
+# Sign-off allows 60 ps of clock-pin slew at the typical corner. The trees aim at 55 ps at the slow
+# corner, which read 40 ps at the typical corner after routing. laypnr's tree builder spends skew
+# on timing unless -max_skew bounds it, and the bound holds a reserve for routing inside it.
+# -no_tree_balance keeps the SRAM branch from waiting for the register tree.
+REGISTER_TREE_OPTIONS = -max_slew 55 -max_skew 35
+SRAM_TREE_OPTIONS = -max_slew 55 -no_tree_balance
+
 # SYNTHESIS
 $(BUILD)/synth/fno_tile.v: $(BUILD)/synth/inputs.sha256
 	$(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
@@ -18,3 +26,20 @@ $(BUILD)/floorplan/fno_tile.odb $(BUILD)/floorplan/fno_tile.def &: $(BUILD)/floo
 $(BUILD)/place/fno_tile.odb $(BUILD)/place/fno_tile.def &: $(BUILD)/place/inputs.sha256
 	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; false; }
 	grep -h "^scan:\|^place:" $(@D)/place.log
+
+$(BUILD)/cts/fno_tile.odb $(BUILD)/cts/fno_tile.def &: $(BUILD)/cts/inputs.sha256
+	BUILD=$(BUILD) THREADS=$(THREADS) REGISTER_TREE_OPTIONS="$(REGISTER_TREE_OPTIONS)" SRAM_TREE_OPTIONS="$(SRAM_TREE_OPTIONS)" \
+	  $(LAYOUT) -exit flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; false; }
+	grep -h "^cts:" $(@D)/cts.log
+
+$(BUILD)/route/fno_tile.odb $(BUILD)/route/fno_tile.def &: $(BUILD)/route/inputs.sha256
+	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; false; }
+	grep -h "^route:" $(@D)/route.log
+
+$(BUILD)/eco/fno_tile.odb $(BUILD)/eco/fno_tile.def &: $(BUILD)/eco/inputs.sha256
+	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; false; }
+	grep -h "^eco:" $(@D)/eco.log
+
+$(BUILD)/final/fno_tile.odb $(BUILD)/final/fno_tile.def &: $(BUILD)/final/inputs.sha256
+	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; false; }
+	grep -h "^final:" $(@D)/finish.log
