@@ -5,11 +5,15 @@ RTL = $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place check-floorplan test-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final check-floorplan test-floorplan FORCE
 
 synth: $(BUILD)/synth/fno_tile.v
 floorplan: $(BUILD)/floorplan/fno_tile.odb
 place: $(BUILD)/place/fno_tile.odb
+cts: $(BUILD)/cts/fno_tile.odb
+route: $(BUILD)/route/fno_tile.odb
+eco: $(BUILD)/eco/fno_tile.odb
+final: $(BUILD)/final/fno_tile.gds $(BUILD)/final/fno_tile.png
 
 # STAGE INPUTS
 # A stage runs again only when the content of its inputs or its settings changes. Each stamp lists
@@ -18,6 +22,11 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl tools/tools.mk
 SYNTH_INPUTS = tools/synth.tcl constraints/fno_tile_func.sdc tools/tools.mk $(RTL)
 FLOORPLAN_INPUTS = $(BUILD)/synth/fno_tile.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(BUILD)/floorplan/fno_tile.def flow/place.tcl flow/scan.tcl constraints/fno_tile_func.sdc $(FLOW_COMMON)
+TIMED_COMMON = flow/timing.tcl constraints/fno_tile_func.sdc $(FLOW_COMMON)
+CTS_INPUTS = $(BUILD)/place/fno_tile.def flow/cts.tcl $(TIMED_COMMON)
+ROUTE_INPUTS = $(BUILD)/cts/fno_tile.def flow/route.tcl $(TIMED_COMMON)
+ECO_INPUTS = $(BUILD)/route/fno_tile.def flow/eco.tcl $(TIMED_COMMON)
+FINAL_INPUTS = $(BUILD)/eco/fno_tile.def flow/finish.tcl $(FLOW_COMMON)
 
 define stamp
 	@mkdir -p $(@D)
@@ -33,6 +42,30 @@ $(BUILD)/floorplan/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 
 $(BUILD)/place/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+# GDS AND PICTURE
+# The GDS is streamed from the final DEF with the platform's layer map, and the cells' layouts are
+# merged in as instances.
+$(BUILD)/final/fno_tile.gds: $(BUILD)/final/fno_tile.def flow/gds_merge.py
+	klayout -zz -rd in_def=$(BUILD)/final/fno_tile.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
+	  -r flow/gds_merge.py > $(@D)/gds_merge.log 2>&1 || { tail -20 $(@D)/gds_merge.log; false; }
+	grep -h "^gds:" $(@D)/gds_merge.log
+
+$(BUILD)/final/fno_tile.png: $(BUILD)/final/fno_tile.def flow/picture.tcl
+	DEF=$(BUILD)/final/fno_tile.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 
 # FLOORPLAN AND SCAN RULES
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/floorplan/fno_tile.def openroad -exit scripts/check_floorplan.tcl

@@ -8,8 +8,7 @@ read_db $build_dir/floorplan/fno_tile.odb
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# DFFHQx4 has no scan twin. The weak xp and x1p cells stay out to ease routing.
-set_dont_use {DFFHQx4_ASAP7_75t_* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
+set_dont_use $dont_use_cells
 
 file mkdir $build_dir/place
 proc write_stage {name} {

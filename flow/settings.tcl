@@ -30,11 +30,40 @@ set strap_m7 {width 0.544 spacing 1.0 pitch 20.0 offset 2.0}
 # Supply pins: each rail has an M8 strap every 20 um, half the 40 um limit.
 set strap_m8 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
 
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, the corners that sign-off judges.
+set corners {slow SS fast FF}
+
 # PLACEMENT
 set place_density 0.70
+# DFFHQx4 has no scan twin. The weak xp and x1p cells stay out to ease routing.
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 # M1 holds the cells' pins and rails, so signals route on M2 to M7, within the M1 to M7 allowed.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The SRAM branch leads the register clock by at least 45 ps at the fast corner. The tree stage
+# keeps 10 ps more, because routing took up to 5 ps off the lead.
+set sram_lead_fast 55
+# Delay cells for the lead, by rising delay in front of a tree's root.
+set clock_delay_cells {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set hold_margin 10
+
+# ROUTING
+# Global routing leaves a quarter of each layer's tracks to the detailed router, but less on M6,
+# whose tracks over the macro blocks serve only the buses that cross them, and on M2 and M4, which
+# reach the 256x256 pin faces and went over a 25% reserve there.
+set route_adjustment {M2-M7 0.25 M2 0.15 M4 0.15 M6 0.10}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# FILL
+# Decap cells take every gap that they fit, largest first, and plain fillers the rest. A gap takes
+# the threshold flavour of its neighbours, so every flavour is listed.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # SCAN
 set scan_chain_count 16

@@ -1,0 +1,124 @@
+source flow/settings.tcl
+set build_dir $::env(BUILD)
+set_thread_count $::env(THREADS)
+source flow/timing.tcl
+read_corner_libraries
+read_db $build_dir/route/fno_tile.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+file mkdir $build_dir/eco
+
+# EXTRACTED PARASITICS
+# Extraction drops the router's patches from the database in memory, so the database is written
+# only from a session that routed after it, and copied otherwise.
+proc extract {name} {
+  global build_dir extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/eco/$name.spef
+  read_spef $build_dir/eco/$name.spef
+}
+define_process_corner -ext_model_index 0 X
+extract before
+report_stage eco "before"
+set setup_slack [worst_slack -max -scene slow]
+set hold_slack [worst_slack -min -scene fast]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "eco: %d slew, capacitance and fanout violations" $limits]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build_dir/route/fno_tile.odb $build_dir/eco/fno_tile.odb
+  file copy -force $build_dir/route/fno_tile.def $build_dir/eco/fno_tile.def
+} else {
+  # CELLS BEFORE
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pin_counts {}
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [llength [$net getITerms]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # PLACEMENT
+  # Cells that the repair left alone are locked, so only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # TOUCHED NETS
+  # Every net of a new, resized or moved cell, and every net whose pins changed, loses its wires
+  # and is routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  # ROUTING
+  global_route -end_incremental
+  set violations $build_dir/eco/drc.rpt
+  detailed_route -output_drc $violations -verbose 1
+  set markers 0
+  if {[file exists $violations]} {
+    set file [open $violations]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: $markers router DRC violations"
+  global_connect
+  write_db $build_dir/eco/fno_tile.odb
+  write_def $build_dir/eco/fno_tile.def
+  extract after
+  report_stage eco "after"
+}
+write_timing_report $build_dir/eco/timing.rpt

@@ -1,0 +1,78 @@
+source flow/settings.tcl
+set build_dir $::env(BUILD)
+set_thread_count $::env(THREADS)
+source flow/timing.tcl
+read_corner_libraries
+read_db $build_dir/cts/fno_tile.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+file mkdir $build_dir/route
+
+# GLOBAL ROUTE
+foreach {layers share} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
+# The congestion report lists each gcell edge that goes over the adjusted capacity.
+proc report_overflow {step} {
+  global congestion
+  set overflow 0
+  set edges 0
+  set file [open $congestion]
+  foreach {line tracks} [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
+    incr overflow $tracks
+    incr edges
+  }
+  close $file
+  puts "route: $step, overflow $overflow tracks over the adjusted capacity on $edges gcell edges"
+}
+set congestion $build_dir/route/congestion.rpt
+global_route -congestion_report_file $congestion
+report_overflow "global route"
+estimate_parasitics -global_routing
+report_stage route "global route"
+
+# TIMING REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+file delete $congestion
+global_route -end_incremental
+report_overflow "repaired on global routes"
+estimate_parasitics -global_routing
+report_stage route "repaired on global routes"
+
+# DETAILED ROUTE
+set violations $build_dir/route/drc.rpt
+detailed_route -output_drc $violations -verbose 1
+set markers 0
+if {[file exists $violations]} {
+  set file [open $violations]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "route: $markers router DRC violations"
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so check_antennas has nothing to judge here.
+# It runs all the same, and its count is printed.
+set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]
+puts "route: $antennas antenna violations, by a technology LEF without antenna rules"
+
+global_connect
+write_db $build_dir/route/fno_tile.odb
+write_def $build_dir/route/fno_tile.def
+
+# EXTRACTED TIMING
+# Extraction comes after the database is written, because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/route/fno_tile.spef
+read_spef $build_dir/route/fno_tile.spef
+report_stage route "extracted"
+write_timing_report $build_dir/route/timing.rpt
