@@ -9,4 +9,5 @@ area in um2.
 Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Record
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
 001    992d888  placement   +22.3  0      --      --        --     37,959  :doc:`001_first_placement`
+002    7c3c31b  route       +1.7   0      +8.1    1 edge    24     --      :doc:`002_first_route`
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
