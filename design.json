@@ -92,8 +92,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/fno_tile_func.sdc",
-   "constraints/fno_tile_shift.sdc"
+   "constraints/fno_tile_func.sdc"
   ]
  },
  "goal": {
