@@ -91,3 +91,4 @@ test-floorplan: check-floorplan
 # TESTS
 include tests/unit/unit.mk
 include tests/tests.mk
+include scripts/checks.mk
