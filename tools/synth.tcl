@@ -42,7 +42,8 @@ read_rtl -top fno_tile -parameter LANES=$lanes $rtl_files
 link_design fno_tile
 read_sdc -read_dir /opt/signoff constraints/fno_tile_func.sdc
 
-synthesize
+# The stages guide eqcheck from the RTL to the netlist, and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 
 # NETLIST
 write_netlist -flat -paths $out_dir/fno_tile.v
