@@ -5,12 +5,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 # CLOCK TREE OPTIONS
-# Sign-off allows 60 ps of clock-pin slew at the typical corner. The trees aim at 55 ps at the slow
-# corner, which read 40 ps at the typical corner after routing. laypnr's tree builder spends skew
-# on timing unless -max_skew bounds it, and the bound holds a reserve for routing inside it.
-# -no_tree_balance keeps the SRAM branch from waiting for the register tree.
-REGISTER_TREE_OPTIONS = -max_slew 55 -max_skew 35
-SRAM_TREE_OPTIONS = -max_slew 55 -no_tree_balance
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and the bound holds a
+# reserve for routing inside it. Its slew aim comes from the clock pin limit that flow/cts.tcl
+# sets. -no_tree_balance keeps the SRAM branch from waiting for the register tree.
+REGISTER_TREE_OPTIONS = -max_skew 35
+SRAM_TREE_OPTIONS = -no_tree_balance
 
 # SYNTHESIS
 $(BUILD)/synth/fno_tile.v: $(BUILD)/synth/inputs.sha256
