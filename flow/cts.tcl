@@ -33,6 +33,12 @@ foreach iterm $sram_pins {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the register tree"
 
+# CLOCK PIN SLEW
+# The tree builder's own slew aim holds only at register clock pins, and left clock gates and trunk
+# buffers with inputs near 100 ps at the slow corner. A limit on every clock pin has it buffer those
+# wires too.
+set_max_transition $clock_slew -clock_path [all_clocks]
+
 # REGISTER TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(REGISTER_TREE_OPTIONS)
 set ::clock_tree_built 1

@@ -15,7 +15,8 @@ file mkdir $build_dir/eco
 
 # EXTRACTED PARASITICS
 # Extraction drops the router's patches from the database in memory, so the database is written
-# only from a session that routed after it, and copied otherwise.
+# only from a session that has not extracted, or that routed after it. This session starts from the
+# SPEF that the route stage extracted after writing its database.
 proc extract {name} {
   global build_dir extraction_rules
   extract_parasitics -ext_model_file $extraction_rules
@@ -23,8 +24,91 @@ proc extract {name} {
   read_spef $build_dir/eco/$name.spef
 }
 define_process_corner -ext_model_index 0 X
-extract before
+read_spef $build_dir/route/fno_tile.spef
 report_stage eco "before"
+
+# THRESHOLD RECOVERY
+# SLVT cells go back to LVT, those with the most setup slack at the slow corner first, until the
+# SLVT share is down to its target. The two flavours share footprint and pins, so the wires stay.
+# After each round a cell whose paths fell under the margin, or whose output slew rose over its
+# ceiling, takes SLVT again and is left alone.
+proc output_slack {inst} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack]} {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  return $slack
+}
+proc output_slew {inst} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+proc swap_flavour {inst from to} {
+  set master [[ord::get_db] findMaster [regsub "_ASAP7_75t_$from\$" [[$inst getMaster] getName] "_ASAP7_75t_$to"]]
+  $inst swapMaster $master
+}
+set refused {}
+set recovered 0
+while 1 {
+  set cells 0
+  set slvt 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    if {![string match *_ASAP7_75t_SL $name]} {
+      continue
+    }
+    incr slvt
+    if {![$inst isDoNotTouch] && ![dict exists $refused [$inst getName]]} {
+      lappend candidates [list $inst [output_slack $inst]]
+    }
+  }
+  set excess [expr {$slvt - int(floor($slvt_target / 100.0 * $cells))}]
+  set batch {}
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {[llength $batch] >= $excess || [lindex $candidate 1] < $vt_recovery_margin} {
+      break
+    }
+    lappend batch [lindex $candidate 0]
+  }
+  if {![llength $batch]} {
+    break
+  }
+  foreach inst $batch {
+    swap_flavour $inst SL L
+  }
+  set kept 0
+  set tight {}
+  foreach inst $batch {
+    if {[output_slack $inst] < $vt_recovery_margin || [output_slew $inst] > $vt_recovery_slew} {
+      lappend tight $inst
+    } else {
+      incr kept
+    }
+  }
+  foreach inst $tight {
+    swap_flavour $inst L SL
+    dict set refused [$inst getName] 1
+  }
+  incr recovered $kept
+  puts "eco: threshold recovery round, $kept cells to LVT, [llength $tight] kept SLVT"
+  if {!$kept} {
+    break
+  }
+}
+puts [format "eco: %d SLVT cells to LVT, %.2f%% of the cells SLVT, target %.1f%%" $recovered [slvt_share] $slvt_target]
+report_stage eco "recovered"
+
 set setup_slack [worst_slack -max -scene slow]
 set hold_slack [worst_slack -min -scene fast]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
@@ -32,8 +116,9 @@ puts [format "eco: %d slew, capacitance and fanout violations" $limits]
 
 if {$setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
   puts "eco: nothing to repair"
-  file copy -force $build_dir/route/fno_tile.odb $build_dir/eco/fno_tile.odb
-  file copy -force $build_dir/route/fno_tile.def $build_dir/eco/fno_tile.def
+  global_connect
+  write_db $build_dir/eco/fno_tile.odb
+  write_def $build_dir/eco/fno_tile.def
 } else {
   # CELLS BEFORE
   set cells {}

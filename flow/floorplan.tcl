@@ -86,15 +86,18 @@ set small [find_macro u_fwd_engine.u_rowbin_b0.u_macro fakeram7_256x32]
 lassign [macro_size $small] small_width small_height
 set weight [find_macro u_weight_stage.u_sram_b0_m0.u_macro fakeram7_128x64]
 lassign [macro_size $weight] weight_width weight_height
-set block_width [expr {2 * $big_width}]
+# A column of macros moves by up to a gcell and a site to put its pin edge on the global routing
+# grid (see MACRO PLACEMENT), and two columns side by side keep the macro gap between them.
+set column_slack [expr {$gcell_size + $site_width}]
+set block_width [expr {2 * $big_width + $macro_gap + 2 * $column_slack}]
 set strip_macro [dict create \
   west [expr {2 * $small_width * $small_height}] \
   centre [expr {4 * $weight_width * $weight_height}] \
   east [expr {2 * $small_width * $small_height}]]
 set strip_least [dict create \
-  west [expr {$small_width + $macro_pin_channel + 2 * $site_width}] \
-  centre [expr {2 * $weight_width + 2 * $macro_pin_channel + 4 * $site_width}] \
-  east [expr {$small_width + $macro_pin_channel + 2 * $site_width}]]
+  west [expr {$small_width + $column_slack + $macro_pin_channel + 2 * $site_width}] \
+  centre [expr {2 * $weight_width + $macro_gap + 2 * $column_slack + 2 * $macro_pin_channel + 4 * $site_width}] \
+  east [expr {$small_width + $column_slack + $macro_pin_channel + 2 * $site_width}]]
 set strip_total [expr {$core_width - 2 * $block_width}]
 set open_strips {west centre east}
 set open_total $strip_total
@@ -140,42 +143,71 @@ puts [format "floorplan: strips west %.2f, centre %.2f, east %.2f um wide" \
 proc snap {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
+proc snap_up {value origin step} {
+  expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
+}
 # A macro's M4 pins lie on the M4 tracks (0.048 um pitch) only if its y is a multiple of 2.16 um
 # from the core's edge, eight rows, which is also on the row grid. Columns go down from the north
 # edge on that grid.
 set macro_y_step [expr {8 * $row_height}]
-proc place_column {paths master x orient} {
-  global core_y0 core_y1 macro_y_step dbu
-  set top $core_y1
+proc place_column {paths master x orient {gap ""}} {
+  global core_y0 core_y1 macro_y_step macro_gap dbu
+  if {$gap eq ""} {
+    set gap $macro_gap
+  }
+  set top [expr {$core_y1 + $gap}]
   foreach path $paths {
     set inst [find_macro $path $master]
     lassign [macro_size $inst] width height
-    set y [snap [expr {$top - $height}] $core_y0 $macro_y_step]
+    set y [snap [expr {$top - $gap - $height}] $core_y0 $macro_y_step]
     place_macro -macro_name $path -location [list $x $y] -orientation $orient -exact
     set top $y
   }
 }
-set x_small_west $core_x0
-set x_small_east [snap [expr {$core_x1 - $small_width}] $core_x0 $site_width]
-set x_mode [snap $west_x1 $core_x0 $site_width]
-set x_mode_east [snap [expr {$x_mode + $big_width + $site_width}] $core_x0 $site_width]
+# The global router takes a gcell that a macro's outline enters as closed on M2 and M4, the
+# horizontal layers that reach the pins. Each macro's pin edge therefore stands just inside a gcell
+# of its own, up to one site past a gcell line, and the gcell in front of the pins stays whole.
+# Where the outline cut into that gcell, the pin face went over its capacity on global routes.
+proc pin_edge_on_gcell {x width orient direction} {
+  global gcell_size site_width
+  for {set step 0} {$step <= ceil($gcell_size / $site_width)} {incr step} {
+    set trial [expr {$x + $direction * $step * $site_width}]
+    if {$orient eq "R0"} {
+      set inside [expr {$trial - floor($trial / $gcell_size + 1e-9) * $gcell_size}]
+    } else {
+      set edge [expr {$trial + $width}]
+      set inside [expr {ceil($edge / $gcell_size - 1e-9) * $gcell_size - $edge}]
+    }
+    if {$inside < $site_width - 1e-6} {
+      return $trial
+    }
+  }
+  error "floorplan: no place on the gcell grid for a macro near x $x"
+}
+# The mode block stands against the east side of its room and the mixed block against the west
+# side of its own, so that the pin channels on both sides of the centre strip keep their width.
+set x_small_west [pin_edge_on_gcell $core_x0 $small_width MY 1]
+set x_small_east [pin_edge_on_gcell [snap [expr {$core_x1 - $small_width}] $core_x0 $site_width] $small_width R0 -1]
+set x_mode_east [pin_edge_on_gcell [snap [expr {$mode_x1 - $big_width}] $core_x0 $site_width] $big_width MY -1]
+set x_mode [pin_edge_on_gcell [snap [expr {$x_mode_east - $macro_gap - $big_width}] $core_x0 $site_width] $big_width R0 -1]
 set centre_mid [expr {($mode_x1 + $centre_x1) / 2.0}]
-set x_weight [snap [expr {$centre_mid - $weight_width}] $core_x0 $site_width]
-set x_weight_east [snap [expr {$x_weight + $weight_width + $site_width}] $core_x0 $site_width]
-set x_mixed [snap $centre_x1 $core_x0 $site_width]
-set x_mixed_east [snap [expr {$x_mixed + $big_width + $site_width}] $core_x0 $site_width]
+set weight_start [expr {$centre_mid - $weight_width - $macro_gap / 2.0 - $column_slack}]
+set x_weight [pin_edge_on_gcell [snap_up $weight_start $core_x0 $site_width] $weight_width R0 1]
+set x_weight_east [pin_edge_on_gcell [snap_up [expr {$x_weight + $weight_width + $macro_gap}] $core_x0 $site_width] $weight_width MY 1]
+set x_mixed [pin_edge_on_gcell [snap_up $centre_x1 $core_x0 $site_width] $big_width R0 1]
+set x_mixed_east [pin_edge_on_gcell [snap_up [expr {$x_mixed + $big_width + $macro_gap}] $core_x0 $site_width] $big_width MY 1]
 
 # forward row bins on the west edge, facing the forward engine
 place_column {u_fwd_engine.u_rowbin_b0.u_macro u_fwd_engine.u_rowbin_b1.u_macro} fakeram7_256x32 $x_small_west MY
 # mode buffer: writer side west, gather side east
-place_column {u_mode_buffer.u_sram_b0_m0.u_macro u_mode_buffer.u_sram_b1_m0.u_macro} fakeram7_256x256 $x_mode R0
-place_column {u_mode_buffer.u_sram_b0_m1.u_macro u_mode_buffer.u_sram_b1_m1.u_macro} fakeram7_256x256 $x_mode_east MY
+place_column {u_mode_buffer.u_sram_b0_m0.u_macro u_mode_buffer.u_sram_b1_m0.u_macro} fakeram7_256x256 $x_mode R0 $block_channel
+place_column {u_mode_buffer.u_sram_b0_m1.u_macro u_mode_buffer.u_sram_b1_m1.u_macro} fakeram7_256x256 $x_mode_east MY $block_channel
 # weight staging: lanes 0 to 3 west, lanes 4 to 7 east
 place_column {u_weight_stage.u_sram_b0_m0.u_macro u_weight_stage.u_sram_b1_m0.u_macro} fakeram7_128x64 $x_weight R0
 place_column {u_weight_stage.u_sram_b0_m1.u_macro u_weight_stage.u_sram_b1_m1.u_macro} fakeram7_128x64 $x_weight_east MY
 # mixed buffer: lane side west, inverse engine side east
-place_column {u_mixed_buffer.u_sram_b0_m0.u_macro u_mixed_buffer.u_sram_b1_m0.u_macro} fakeram7_256x256 $x_mixed R0
-place_column {u_mixed_buffer.u_sram_b0_m1.u_macro u_mixed_buffer.u_sram_b1_m1.u_macro} fakeram7_256x256 $x_mixed_east MY
+place_column {u_mixed_buffer.u_sram_b0_m0.u_macro u_mixed_buffer.u_sram_b1_m0.u_macro} fakeram7_256x256 $x_mixed R0 $block_channel
+place_column {u_mixed_buffer.u_sram_b0_m1.u_macro u_mixed_buffer.u_sram_b1_m1.u_macro} fakeram7_256x256 $x_mixed_east MY $block_channel
 # inverse corner turn on the east edge, facing the inverse engine
 place_column {u_inv_engine.u_turn_b0.u_macro u_inv_engine.u_turn_b1.u_macro} fakeram7_256x32 $x_small_east R0
 

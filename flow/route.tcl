@@ -16,20 +16,24 @@ file mkdir $build_dir/route
 foreach {layers share} $route_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
-# The congestion report lists each gcell edge that goes over the adjusted capacity.
+# The congestion report lists each gcell edge that goes over the adjusted capacity. The router
+# writes it only where there is some, so the file of an earlier call is deleted first.
 proc report_overflow {step} {
   global congestion
   set overflow 0
   set edges 0
-  set file [open $congestion]
-  foreach {line tracks} [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
-    incr overflow $tracks
-    incr edges
+  if {[file exists $congestion]} {
+    set file [open $congestion]
+    foreach {line tracks} [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
+      incr overflow $tracks
+      incr edges
+    }
+    close $file
   }
-  close $file
   puts "route: $step, overflow $overflow tracks over the adjusted capacity on $edges gcell edges"
 }
 set congestion $build_dir/route/congestion.rpt
+file delete $congestion
 global_route -congestion_report_file $congestion
 report_overflow "global route"
 estimate_parasitics -global_routing

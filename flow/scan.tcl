@@ -86,6 +86,10 @@ proc swap_scan_flops {} {
 # and back west along its northern half, so both ends of every chain lie by the west edge with the
 # scan ports. Within a chain the apb_pclk flops come first, and a lockup latch on apb_pclk holds
 # the last of them for half a cycle before the chain goes on in the clk flops.
+# A chain that begins at an apb_pclk flop has only about 50 ps from its scan input to that flop in
+# functional mode. The port's input delay counts from the core clock's insertion delay, and the
+# crossing's bound to apb_pclk ignores the latency. That flop is moved beside the pin, which costs
+# its APB paths nothing of their 5 ns.
 proc stitch_scan_chains {chain_count lockup_cell} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -113,8 +117,16 @@ proc stitch_scan_chains {chain_count lockup_cell} {
       [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
     set order [concat [lsearch -all -inline -index 3 $order apb_pclk] [lsearch -all -inline -not -index 3 $order apb_pclk]]
 
+    # head
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    lassign [lindex $order 0] head
+    if {[lindex $order 0 3] eq "apb_pclk"} {
+      set pin [$scan_in getBBox]
+      $head setLocation [[$block getCoreArea] xMin] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+
     # links
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [$scan_in getNet]
     set previous_clock ""
     set previous_inst NULL
     foreach flop $order {

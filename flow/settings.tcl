@@ -21,11 +21,24 @@ set macro_halo 2.16
 # for the hold buffers that the SRAMs' 50 ps hold asks for, about five an input: 1,300 of them,
 # some 115 um2, on the 84 um face of a 256x256 macro. 10.8 um (200 sites) holds both at low density.
 set macro_pin_channel 10.8
+# Macros that stand side by side or stacked keep at least 0.2 um apart, on the placement grid,
+# because each macro's obstruction fills its outline on M1 to M4 and touching outlines break the
+# spacing rules there.
+set macro_gap 0.2
+# The two banks of a 2x2 block stand a macro step apart. The channel between them gives the buses
+# that cross a block M2 and M4 tracks beside M6, and parts the pins that met at the junction, where
+# the pin faces went over their capacity on global routes.
+set block_channel 2.16
+# The global router's gcells are 0.57 um squares counted from the die's origin.
+set gcell_size 0.57
 
 # POWER
 set rail_width 0.018
 set mesh_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set mesh_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# The two rails' M6 straps stand half a pitch apart. Side by side they took all but one track of a
+# gcell row on M6, the only horizontal layer over the macros, and buses that cross a macro column
+# overflowed there.
+set mesh_m6 {width 0.288 spacing 2.412 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 1.0 pitch 20.0 offset 2.0}
 # Supply pins: each rail has an M8 strap every 20 um, half the 40 um limit.
 set strap_m8 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
@@ -45,19 +58,33 @@ set clock_layers M4-M7
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Sign-off allows 60 ps at the typical corner on every clock pin. The trees are built to 55 ps at
+# the slow corner, which leaves room for the routed wires.
+set clock_slew 55
 # The SRAM branch leads the register clock by at least 45 ps at the fast corner. The tree stage
-# keeps 10 ps more, because routing took up to 5 ps off the lead.
+# keeps 10 ps more, because the lead on the routed layout came out from 4 ps under to 8 ps over the
+# tree stage's figure.
 set sram_lead_fast 55
 # Delay cells for the lead, by rising delay in front of a tree's root.
 set clock_delay_cells {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set hold_margin 10
 
 # ROUTING
-# Global routing leaves a quarter of each layer's tracks to the detailed router, but less on M6,
-# whose tracks over the macro blocks serve only the buses that cross them, and on M2 and M4, which
-# reach the 256x256 pin faces and went over a 25% reserve there.
-set route_adjustment {M2-M7 0.25 M2 0.15 M4 0.15 M6 0.10}
+# Global routing leaves a quarter of each layer's tracks to the detailed router, but less on M2 and
+# M4, which reach the 256x256 pin faces and went over a 25% reserve there, and none on M6. Over the
+# macro blocks M6 serves only the buses that cross them, and the global router counts the gcells of
+# the pin faces on M6 alone. With 10% kept on M6, one of them came out a track short after repair.
+set route_adjustment {M2-M7 0.25 M2 0.15 M4 0.15 M6 0.0}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+# After routing, SLVT cells with slack go back to LVT until 22% of the cells are SLVT, three points
+# under the 25% limit. Every path through a changed cell keeps 15 ps of setup slack at the slow
+# corner, and its output slew stays under 250 ps there. A buffer that ended at 326 ps against the
+# libraries' 320 ps limit in sign-off had read under the limit in the flow's own extraction.
+set slvt_target 22.0
+set vt_recovery_margin 15
+set vt_recovery_slew 250
 
 # FILL
 # Decap cells take every gap that they fit, largest first, and plain fillers the rest. A gap takes

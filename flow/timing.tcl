@@ -78,6 +78,57 @@ proc sram_clock_lead {corner} {
   list [expr {$mean - $latest}] [tcl::mathfunc::min {*}$times] $latest
 }
 
+# CLOCK TREE PINS
+# Each clock is followed from its port through buffers, inverters and clock gates. The result pairs
+# every input pin on the way with its kind: register (registers and macros) or tree.
+proc clock_tree_pins {} {
+  set found {}
+  set seen {}
+  foreach clock [all_clocks] {
+    set pending [get_nets -of_objects [get_property $clock sources]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]
+            || ([get_property $pin is_register_clock] && ![get_property $cell is_clock_gate])} {
+          lappend found $pin register
+          continue
+        }
+        # A clock that reaches a register's data pin ends there.
+        if {[dict exists $seen [get_full_name $cell]] || (![get_property $cell is_clock_gate]
+            && [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]])} {
+          continue
+        }
+        dict set seen [get_full_name $cell] 1
+        lappend found $pin tree
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pending {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# SLVT SHARE
+# Counted as the project's own check counts it: macros are cells, taps, fill and decap are not.
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  expr {100.0 * $slvt / $cells}
+}
+
 # STAGE FIGURES
 # Each line begins with the stage's name and, where a stage reports more than once, the step.
 proc report_stage {stage {step ""}} {
@@ -113,11 +164,13 @@ proc report_stage {stage {step ""}} {
     puts [format "%s %s corner, register clock %.1f ps mean, %.1f to %.1f ps (skew %.1f ps), SRAM clock %.1f to %.1f ps, SRAM lead %.1f ps" \
       $stage $corner $mean $earliest $latest [expr {$latest - $earliest}] $sram_earliest $sram_latest $lead]
   }
-  set slew 0.0
-  foreach pin [all_registers -clock_pins] {
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  set slews {register 0.0 tree 0.0}
+  foreach {pin kind} [clock_tree_pins] {
+    dict set slews $kind [expr {max([dict get $slews $kind], [get_property $pin slew_max])}]
   }
-  puts [format "%s largest clock pin slew %.1f ps at the slow corner" $stage $slew]
+  puts [format "%s largest clock pin slew %.1f ps at registers and macros, %.1f ps at tree cells and gates, at the slow corner" \
+    $stage [dict get $slews register] [dict get $slews tree]]
+  puts [format "%s %.2f%% of the cells SLVT (taps, fill and decap left out)" $stage [slvt_share]]
   puts [format "%s setup WNS %.1f ps, TNS %.1f ps at the slow corner" \
     $stage [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
   puts [format "%s hold WNS %.1f ps, TNS %.1f ps at the fast corner" \
