@@ -42,3 +42,6 @@ $(BUILD)/eco/fno_tile.odb $(BUILD)/eco/fno_tile.def &: $(BUILD)/eco/inputs.sha25
 $(BUILD)/final/fno_tile.odb $(BUILD)/final/fno_tile.def &: $(BUILD)/final/inputs.sha256
 	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; false; }
 	grep -h "^final:" $(@D)/finish.log
+
+# EQUIVALENCE
+include tools/eqcheck.mk
