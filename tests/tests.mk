@@ -1,5 +1,5 @@
 # MODEL AND CASES
-.PHONY: test-model test-cases signoff-function signoff-early ci
+.PHONY: test-model test-cases signoff-function signoff-early signoff-layout ci
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -19,6 +19,10 @@ signoff-function:
 signoff-early: $(BUILD)/place/fno_tile.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/fno_tile.def
 
+# Router markers and negative slack on the routed layout fail unless signoff/pending lists them.
+signoff-layout: $(BUILD)/final/fno_tile.def $(BUILD)/final/fno_tile.gds
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) test-model
@@ -29,6 +33,9 @@ ci:
 	$(MAKE) place
 	$(MAKE) test-floorplan
 	$(MAKE) signoff-early
+	$(MAKE) final
+	$(MAKE) equivalence
+	$(MAKE) signoff-layout
 
 # LANE COUNTS
 # The sign-off reads the RTL at its default of 8 lanes, so the runs at 4 and 2 lanes build the same
