@@ -88,3 +88,10 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_n", "apb_presetn"]
 reason = "each reset asserts asynchronously through the clear of its synchronizer's last flop, which drives the synchronous resets and the port gates of its whole domain; it releases on a clock edge, so only the assertion is asynchronous, and every flop it reaches is then held in reset for the minimum length"
+
+# POWER
+# The chip's M9 straps cross the tile's M8 supply straps every 40 um, so the drop is fed only at
+# those crossings: VDD at x = 20 + 40k um and VSS at x = 40 + 40k um on each of its straps.
+[power]
+sources.VDD = [["M8", 20.00, 196.16], ["M8", 60.00, 196.16], ["M8", 100.00, 196.16], ["M8", 140.00, 196.16], ["M8", 180.00, 196.16], ["M8", 220.00, 196.16], ["M8", 260.00, 196.16], ["M8", 20.00, 176.16], ["M8", 60.00, 176.16], ["M8", 100.00, 176.16], ["M8", 140.00, 176.16], ["M8", 180.00, 176.16], ["M8", 220.00, 176.16], ["M8", 260.00, 176.16], ["M8", 20.00, 156.16], ["M8", 60.00, 156.16], ["M8", 100.00, 156.16], ["M8", 140.00, 156.16], ["M8", 180.00, 156.16], ["M8", 220.00, 156.16], ["M8", 260.00, 156.16], ["M8", 20.00, 136.16], ["M8", 60.00, 136.16], ["M8", 100.00, 136.16], ["M8", 140.00, 136.16], ["M8", 180.00, 136.16], ["M8", 220.00, 136.16], ["M8", 260.00, 136.16], ["M8", 20.00, 116.16], ["M8", 60.00, 116.16], ["M8", 100.00, 116.16], ["M8", 140.00, 116.16], ["M8", 180.00, 116.16], ["M8", 220.00, 116.16], ["M8", 260.00, 116.16], ["M8", 20.00, 96.16], ["M8", 60.00, 96.16], ["M8", 100.00, 96.16], ["M8", 140.00, 96.16], ["M8", 180.00, 96.16], ["M8", 220.00, 96.16], ["M8", 260.00, 96.16], ["M8", 20.00, 76.16], ["M8", 60.00, 76.16], ["M8", 100.00, 76.16], ["M8", 140.00, 76.16], ["M8", 180.00, 76.16], ["M8", 220.00, 76.16], ["M8", 260.00, 76.16], ["M8", 20.00, 56.16], ["M8", 60.00, 56.16], ["M8", 100.00, 56.16], ["M8", 140.00, 56.16], ["M8", 180.00, 56.16], ["M8", 220.00, 56.16], ["M8", 260.00, 56.16], ["M8", 20.00, 36.16], ["M8", 60.00, 36.16], ["M8", 100.00, 36.16], ["M8", 140.00, 36.16], ["M8", 180.00, 36.16], ["M8", 220.00, 36.16], ["M8", 260.00, 36.16], ["M8", 20.00, 16.16], ["M8", 60.00, 16.16], ["M8", 100.00, 16.16], ["M8", 140.00, 16.16], ["M8", 180.00, 16.16], ["M8", 220.00, 16.16], ["M8", 260.00, 16.16]]
+sources.VSS = [["M8", 40.00, 186.16], ["M8", 80.00, 186.16], ["M8", 120.00, 186.16], ["M8", 160.00, 186.16], ["M8", 200.00, 186.16], ["M8", 240.00, 186.16], ["M8", 280.00, 186.16], ["M8", 40.00, 166.16], ["M8", 80.00, 166.16], ["M8", 120.00, 166.16], ["M8", 160.00, 166.16], ["M8", 200.00, 166.16], ["M8", 240.00, 166.16], ["M8", 280.00, 166.16], ["M8", 40.00, 146.16], ["M8", 80.00, 146.16], ["M8", 120.00, 146.16], ["M8", 160.00, 146.16], ["M8", 200.00, 146.16], ["M8", 240.00, 146.16], ["M8", 280.00, 146.16], ["M8", 40.00, 126.16], ["M8", 80.00, 126.16], ["M8", 120.00, 126.16], ["M8", 160.00, 126.16], ["M8", 200.00, 126.16], ["M8", 240.00, 126.16], ["M8", 280.00, 126.16], ["M8", 40.00, 106.16], ["M8", 80.00, 106.16], ["M8", 120.00, 106.16], ["M8", 160.00, 106.16], ["M8", 200.00, 106.16], ["M8", 240.00, 106.16], ["M8", 280.00, 106.16], ["M8", 40.00, 86.16], ["M8", 80.00, 86.16], ["M8", 120.00, 86.16], ["M8", 160.00, 86.16], ["M8", 200.00, 86.16], ["M8", 240.00, 86.16], ["M8", 280.00, 86.16], ["M8", 40.00, 66.16], ["M8", 80.00, 66.16], ["M8", 120.00, 66.16], ["M8", 160.00, 66.16], ["M8", 200.00, 66.16], ["M8", 240.00, 66.16], ["M8", 280.00, 66.16], ["M8", 40.00, 46.16], ["M8", 80.00, 46.16], ["M8", 120.00, 46.16], ["M8", 160.00, 46.16], ["M8", 200.00, 46.16], ["M8", 240.00, 46.16], ["M8", 280.00, 46.16], ["M8", 40.00, 26.16], ["M8", 80.00, 26.16], ["M8", 120.00, 26.16], ["M8", 160.00, 26.16], ["M8", 200.00, 26.16], ["M8", 240.00, 26.16], ["M8", 280.00, 26.16], ["M8", 40.00, 6.16], ["M8", 80.00, 6.16], ["M8", 120.00, 6.16], ["M8", 160.00, 6.16], ["M8", 200.00, 6.16], ["M8", 240.00, 6.16], ["M8", 280.00, 6.16]]
