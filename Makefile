@@ -1,5 +1,5 @@
 BUILD = build/fno_tile
-THREADS = 8
+THREADS = 4
 LANES = 8
 RTL = $(sort $(wildcard rtl/*.sv))
 
