@@ -52,7 +52,8 @@ the commit named in the README.
        reset. Minimum reset lengths are given in :doc:`interface`.
      - bench runs ``reset_core``, ``reset_apb``, ``reset_both``; the four-state
        reset simulation with the clock stopped
-     - passes on RTL (bench reset runs); netlist run open
+     - passes on RTL and on both netlists (sign-off ``gatesim``); four-state
+       reset check passes
    * - DR-4
      - Without a write mask, a 4-lane group's 128-bit result shares a word with
        another group and overwrites it. Weight staging at 4 lanes fills no
@@ -70,7 +71,8 @@ the commit named in the README.
      - The lead is set for the fast corner (at least 45 ps), and the paths into
        the macros get a 558 ps budget.
      - hold at FF in the sign-off run; the clock-lead report at both corners
-     - open: no clock tree yet
+     - passes: lead 58.3 ps at FF and 106.2 ps at SS (run 003); hold
+       +8.2 ps at FF
    * - DR-6
      - Only the slot order C R R lets the inverse engine reach 768 cycles a
        plane, and only with at most 26 extra core stages.
@@ -86,7 +88,7 @@ the commit named in the README.
      - APB outputs come from flip-flops, and no APB input reaches an APB output
        through logic.
      - APB output setup in ``func`` at the slow corner
-     - passes at placement (ideal clocks); sign-off timing open
+     - passes: sign-off setup in ``func`` at SS, +11.6 ps worst (run 003)
    * - DR-8
      - The cell limit of 168,000 lets 252,000 synthesized cells pass the size
        check, while the sign-off machine fits about 110,000.

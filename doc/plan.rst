@@ -265,3 +265,12 @@ synchronizers, so the tester owns both resets, and holds the clock gates
 open. In the ``shift`` mode both clocks run at 10 ns. A chain that passes from
 APB flip-flops to core flip-flops gets a lockup latch, and no chain ends on a
 synchronizer's first stage. The SRAMs are not scanned.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``992d888``, the last commit that changed
+``rtl/``. The full sign-off runs of the routed layout (runs 004 and 005 in
+``runs/``) called for no RTL change. A later RTL change needs a reason from a
+report, a review or a failing test, and runs through the whole flow and the
+sign-off again.

@@ -11,4 +11,6 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 001    992d888  placement   +22.3  0      --      --        --     37,959  :doc:`001_first_placement`
 002    7c3c31b  route       +1.7   0      +8.1    1 edge    24     --      :doc:`002_first_route`
 003    6a326c8  route       +11.6  0      +8.2    0         0      --      :doc:`003_clean_route`
+004    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`004_first_full_signoff`
+005    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`005_full_signoff`
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
