@@ -70,8 +70,8 @@ eqcheck: eqcheck-synth eqcheck-final
 
 # WRONG NETLIST
 # A copy of the final netlist with one gate changed has to be found unequal, with exit 1.
-$(EQCHECK_INPUTS)/fault.v: $(EQCHECK_INPUTS)/final.v tests/eqcheck/change_gate.tcl
-	tclsh tests/eqcheck/change_gate.tcl $< $@
+$(EQCHECK_INPUTS)/fault.v: $(EQCHECK_INPUTS)/final.v tests/equivalence/change_gate.tcl
+	tclsh tests/equivalence/change_gate.tcl $< $@
 
 test-eqcheck: $(FINAL_JOB_INPUTS) $(EQCHECK_INPUTS)/fault.v tools/eqcheck/job.tcl
 	$(call eqcheck_run,fault,fault.v,reference_noscan.v,1,1)
