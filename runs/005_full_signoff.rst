@@ -17,9 +17,8 @@ one failed::
              wire_length_um=6.7955e+05 power_mw=140.67 period_ns=0.714 setup_slack_ns=0.011586 hold_slack_ns=0.008204
     SIGNOFF FAIL fno_tile (not signed off): 27 passed; failed: ir
 
-The run wrote ``runs/signoff.csv``. The drop now lists in
-``signoff/pending``, so the next full run on this layout gives
-``SIGNOFF OPEN``.
+The run wrote ``runs/signoff.csv``. The drop is now listed in
+``signoff/pending``; a full run with that row was not made in this session.
 
 Diagnosis
 ---------
