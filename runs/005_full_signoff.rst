@@ -18,7 +18,11 @@ one failed::
     SIGNOFF FAIL fno_tile (not signed off): 27 passed; failed: ir
 
 The run wrote ``runs/signoff.csv``. The drop is now listed in
-``signoff/pending``; a full run with that row was not made in this session.
+``signoff/pending``. Run 006 repeated the full run on the same layout (its
+final DEF has the same checksum) with that row and read::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN fno_tile (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Diagnosis
 ---------

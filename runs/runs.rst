@@ -13,4 +13,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 003    6a326c8  route       +11.6  0      +8.2    0         0      --      :doc:`003_clean_route`
 004    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`004_first_full_signoff`
 005    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`005_full_signoff`
+006    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`005_full_signoff` (open: ir)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
