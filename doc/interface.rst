@@ -181,6 +181,26 @@ rises, and a stream beat may be offered in the first ``clk`` cycle after
 ``rst_n`` rises. The tile takes neither until its synchronizer has released,
 so the first beat can wait up to three cycles.
 
+Each synchronizer has two stages. The core leaves reset at the second rising
+edge of ``clk`` after ``rst_n`` rises and sets its ready bit at the third.
+``READY`` reaches ``STATUS`` through two ``apb_pclk`` stages. A read whose
+setup phase ends at the third rising edge of ``apb_pclk`` after that ``clk``
+edge, or later, reads ``READY`` high, and an earlier read reads it low.
+
+Test mode
+---------
+
+``test_mode`` is low in normal operation. While it is high, both resets act
+straight from their pins and every clock gate is open, so registers that hold
+their value between loads in normal operation load at every edge of ``clk``.
+The tile's results are then not defined. ``scan_en`` shifts the scan chains,
+which are stitched in the layout.
+
+One effect of the open gates is seen at the ports. While the tile is idle,
+``out_tdata`` follows ``res_tdata`` in test mode, whatever ``res_tvalid`` is,
+because the residual registers load at every edge. In normal operation an
+idle tile's ``out_tdata`` does not change with ``res_tdata``.
+
 Throughput
 ----------
 

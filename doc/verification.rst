@@ -39,13 +39,17 @@ stress        random bursts, gaps and backpressure on all four streams, with
 starve        three batches with weights at about half the lanes' rate and long
               pauses
 reset_core    ``rst_n`` alone at each of 28 cycles after a start write, and aimed
-              at an open input beat; then a fresh run, bit-exact
+              at an open input beat; then a fresh run, bit-exact; ``READY``
+              low two ``apb_pclk`` edges after the core's ready bit and high
+              at the third, with ``rst_n`` released at a phase where one
+              synchronizer stage moves it a whole ``apb_pclk`` cycle
 reset_apb     ``apb_presetn`` alone at each cycle of the handshake; BUSY in the
               first transfer after it; the run completes bit-exact
 reset_both    both resets together, aimed at an outgoing beat; a fresh run
 apb           reset values, INFO, unlisted addresses, strobes, BATCHES 0, start
               in reset, two starts back to back, start while busy, registers
-              written while busy
+              written while busy; idle ``out_tdata`` held against a changing
+              ``res_tdata`` in normal operation and following it in test mode
 tlast         wrong ``tlast`` on each input stream; data still used, error bits
               set and cleared by the next start
 withhold      batch 1 offered only after batch 0's last result
