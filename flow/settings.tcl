@@ -40,8 +40,10 @@ set mesh_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 # overflowed there.
 set mesh_m6 {width 0.288 spacing 2.412 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 1.0 pitch 20.0 offset 2.0}
-# Supply pins: each rail has an M8 strap every 20 um, half the 40 um limit.
-set strap_m8 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
+# Supply pins: each rail has an M8 strap every 10 um, at the layer's greatest width of 2 um. The chip
+# feeds them only where its M9 straps cross them, every 40 um, so a macro at the west edge draws
+# its current up to 33 um along them.
+set strap_m8 {width 2.0 spacing 3.0 pitch 10.0 offset 3.8}
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, the corners that sign-off judges.

@@ -91,7 +91,8 @@ reason = "each reset asserts asynchronously through the clear of its synchronize
 
 # POWER
 # The chip's M9 straps cross the tile's M8 supply straps every 40 um, so the drop is fed only at
-# those crossings: VDD at x = 20 + 40k um and VSS at x = 40 + 40k um on each of its straps.
+# those crossings: VDD at x = 20 + 40k um and VSS at x = 40 + 40k um on each of its straps, which
+# lie every 10 um (VDD at y = 10.96 + 10k um, VSS at y = 5.96 + 10k um).
 [power]
-sources.VDD = [["M8", 20.00, 196.16], ["M8", 60.00, 196.16], ["M8", 100.00, 196.16], ["M8", 140.00, 196.16], ["M8", 180.00, 196.16], ["M8", 220.00, 196.16], ["M8", 260.00, 196.16], ["M8", 20.00, 176.16], ["M8", 60.00, 176.16], ["M8", 100.00, 176.16], ["M8", 140.00, 176.16], ["M8", 180.00, 176.16], ["M8", 220.00, 176.16], ["M8", 260.00, 176.16], ["M8", 20.00, 156.16], ["M8", 60.00, 156.16], ["M8", 100.00, 156.16], ["M8", 140.00, 156.16], ["M8", 180.00, 156.16], ["M8", 220.00, 156.16], ["M8", 260.00, 156.16], ["M8", 20.00, 136.16], ["M8", 60.00, 136.16], ["M8", 100.00, 136.16], ["M8", 140.00, 136.16], ["M8", 180.00, 136.16], ["M8", 220.00, 136.16], ["M8", 260.00, 136.16], ["M8", 20.00, 116.16], ["M8", 60.00, 116.16], ["M8", 100.00, 116.16], ["M8", 140.00, 116.16], ["M8", 180.00, 116.16], ["M8", 220.00, 116.16], ["M8", 260.00, 116.16], ["M8", 20.00, 96.16], ["M8", 60.00, 96.16], ["M8", 100.00, 96.16], ["M8", 140.00, 96.16], ["M8", 180.00, 96.16], ["M8", 220.00, 96.16], ["M8", 260.00, 96.16], ["M8", 20.00, 76.16], ["M8", 60.00, 76.16], ["M8", 100.00, 76.16], ["M8", 140.00, 76.16], ["M8", 180.00, 76.16], ["M8", 220.00, 76.16], ["M8", 260.00, 76.16], ["M8", 20.00, 56.16], ["M8", 60.00, 56.16], ["M8", 100.00, 56.16], ["M8", 140.00, 56.16], ["M8", 180.00, 56.16], ["M8", 220.00, 56.16], ["M8", 260.00, 56.16], ["M8", 20.00, 36.16], ["M8", 60.00, 36.16], ["M8", 100.00, 36.16], ["M8", 140.00, 36.16], ["M8", 180.00, 36.16], ["M8", 220.00, 36.16], ["M8", 260.00, 36.16], ["M8", 20.00, 16.16], ["M8", 60.00, 16.16], ["M8", 100.00, 16.16], ["M8", 140.00, 16.16], ["M8", 180.00, 16.16], ["M8", 220.00, 16.16], ["M8", 260.00, 16.16]]
-sources.VSS = [["M8", 40.00, 186.16], ["M8", 80.00, 186.16], ["M8", 120.00, 186.16], ["M8", 160.00, 186.16], ["M8", 200.00, 186.16], ["M8", 240.00, 186.16], ["M8", 280.00, 186.16], ["M8", 40.00, 166.16], ["M8", 80.00, 166.16], ["M8", 120.00, 166.16], ["M8", 160.00, 166.16], ["M8", 200.00, 166.16], ["M8", 240.00, 166.16], ["M8", 280.00, 166.16], ["M8", 40.00, 146.16], ["M8", 80.00, 146.16], ["M8", 120.00, 146.16], ["M8", 160.00, 146.16], ["M8", 200.00, 146.16], ["M8", 240.00, 146.16], ["M8", 280.00, 146.16], ["M8", 40.00, 126.16], ["M8", 80.00, 126.16], ["M8", 120.00, 126.16], ["M8", 160.00, 126.16], ["M8", 200.00, 126.16], ["M8", 240.00, 126.16], ["M8", 280.00, 126.16], ["M8", 40.00, 106.16], ["M8", 80.00, 106.16], ["M8", 120.00, 106.16], ["M8", 160.00, 106.16], ["M8", 200.00, 106.16], ["M8", 240.00, 106.16], ["M8", 280.00, 106.16], ["M8", 40.00, 86.16], ["M8", 80.00, 86.16], ["M8", 120.00, 86.16], ["M8", 160.00, 86.16], ["M8", 200.00, 86.16], ["M8", 240.00, 86.16], ["M8", 280.00, 86.16], ["M8", 40.00, 66.16], ["M8", 80.00, 66.16], ["M8", 120.00, 66.16], ["M8", 160.00, 66.16], ["M8", 200.00, 66.16], ["M8", 240.00, 66.16], ["M8", 280.00, 66.16], ["M8", 40.00, 46.16], ["M8", 80.00, 46.16], ["M8", 120.00, 46.16], ["M8", 160.00, 46.16], ["M8", 200.00, 46.16], ["M8", 240.00, 46.16], ["M8", 280.00, 46.16], ["M8", 40.00, 26.16], ["M8", 80.00, 26.16], ["M8", 120.00, 26.16], ["M8", 160.00, 26.16], ["M8", 200.00, 26.16], ["M8", 240.00, 26.16], ["M8", 280.00, 26.16], ["M8", 40.00, 6.16], ["M8", 80.00, 6.16], ["M8", 120.00, 6.16], ["M8", 160.00, 6.16], ["M8", 200.00, 6.16], ["M8", 240.00, 6.16], ["M8", 280.00, 6.16]]
+sources.VDD = [["M8", 20.00, 200.96], ["M8", 60.00, 200.96], ["M8", 100.00, 200.96], ["M8", 140.00, 200.96], ["M8", 180.00, 200.96], ["M8", 220.00, 200.96], ["M8", 260.00, 200.96], ["M8", 20.00, 190.96], ["M8", 60.00, 190.96], ["M8", 100.00, 190.96], ["M8", 140.00, 190.96], ["M8", 180.00, 190.96], ["M8", 220.00, 190.96], ["M8", 260.00, 190.96], ["M8", 20.00, 180.96], ["M8", 60.00, 180.96], ["M8", 100.00, 180.96], ["M8", 140.00, 180.96], ["M8", 180.00, 180.96], ["M8", 220.00, 180.96], ["M8", 260.00, 180.96], ["M8", 20.00, 170.96], ["M8", 60.00, 170.96], ["M8", 100.00, 170.96], ["M8", 140.00, 170.96], ["M8", 180.00, 170.96], ["M8", 220.00, 170.96], ["M8", 260.00, 170.96], ["M8", 20.00, 160.96], ["M8", 60.00, 160.96], ["M8", 100.00, 160.96], ["M8", 140.00, 160.96], ["M8", 180.00, 160.96], ["M8", 220.00, 160.96], ["M8", 260.00, 160.96], ["M8", 20.00, 150.96], ["M8", 60.00, 150.96], ["M8", 100.00, 150.96], ["M8", 140.00, 150.96], ["M8", 180.00, 150.96], ["M8", 220.00, 150.96], ["M8", 260.00, 150.96], ["M8", 20.00, 140.96], ["M8", 60.00, 140.96], ["M8", 100.00, 140.96], ["M8", 140.00, 140.96], ["M8", 180.00, 140.96], ["M8", 220.00, 140.96], ["M8", 260.00, 140.96], ["M8", 20.00, 130.96], ["M8", 60.00, 130.96], ["M8", 100.00, 130.96], ["M8", 140.00, 130.96], ["M8", 180.00, 130.96], ["M8", 220.00, 130.96], ["M8", 260.00, 130.96], ["M8", 20.00, 120.96], ["M8", 60.00, 120.96], ["M8", 100.00, 120.96], ["M8", 140.00, 120.96], ["M8", 180.00, 120.96], ["M8", 220.00, 120.96], ["M8", 260.00, 120.96], ["M8", 20.00, 110.96], ["M8", 60.00, 110.96], ["M8", 100.00, 110.96], ["M8", 140.00, 110.96], ["M8", 180.00, 110.96], ["M8", 220.00, 110.96], ["M8", 260.00, 110.96], ["M8", 20.00, 100.96], ["M8", 60.00, 100.96], ["M8", 100.00, 100.96], ["M8", 140.00, 100.96], ["M8", 180.00, 100.96], ["M8", 220.00, 100.96], ["M8", 260.00, 100.96], ["M8", 20.00, 90.96], ["M8", 60.00, 90.96], ["M8", 100.00, 90.96], ["M8", 140.00, 90.96], ["M8", 180.00, 90.96], ["M8", 220.00, 90.96], ["M8", 260.00, 90.96], ["M8", 20.00, 80.96], ["M8", 60.00, 80.96], ["M8", 100.00, 80.96], ["M8", 140.00, 80.96], ["M8", 180.00, 80.96], ["M8", 220.00, 80.96], ["M8", 260.00, 80.96], ["M8", 20.00, 70.96], ["M8", 60.00, 70.96], ["M8", 100.00, 70.96], ["M8", 140.00, 70.96], ["M8", 180.00, 70.96], ["M8", 220.00, 70.96], ["M8", 260.00, 70.96], ["M8", 20.00, 60.96], ["M8", 60.00, 60.96], ["M8", 100.00, 60.96], ["M8", 140.00, 60.96], ["M8", 180.00, 60.96], ["M8", 220.00, 60.96], ["M8", 260.00, 60.96], ["M8", 20.00, 50.96], ["M8", 60.00, 50.96], ["M8", 100.00, 50.96], ["M8", 140.00, 50.96], ["M8", 180.00, 50.96], ["M8", 220.00, 50.96], ["M8", 260.00, 50.96], ["M8", 20.00, 40.96], ["M8", 60.00, 40.96], ["M8", 100.00, 40.96], ["M8", 140.00, 40.96], ["M8", 180.00, 40.96], ["M8", 220.00, 40.96], ["M8", 260.00, 40.96], ["M8", 20.00, 30.96], ["M8", 60.00, 30.96], ["M8", 100.00, 30.96], ["M8", 140.00, 30.96], ["M8", 180.00, 30.96], ["M8", 220.00, 30.96], ["M8", 260.00, 30.96], ["M8", 20.00, 20.96], ["M8", 60.00, 20.96], ["M8", 100.00, 20.96], ["M8", 140.00, 20.96], ["M8", 180.00, 20.96], ["M8", 220.00, 20.96], ["M8", 260.00, 20.96], ["M8", 20.00, 10.96], ["M8", 60.00, 10.96], ["M8", 100.00, 10.96], ["M8", 140.00, 10.96], ["M8", 180.00, 10.96], ["M8", 220.00, 10.96], ["M8", 260.00, 10.96]]
+sources.VSS = [["M8", 40.00, 195.96], ["M8", 80.00, 195.96], ["M8", 120.00, 195.96], ["M8", 160.00, 195.96], ["M8", 200.00, 195.96], ["M8", 240.00, 195.96], ["M8", 280.00, 195.96], ["M8", 40.00, 185.96], ["M8", 80.00, 185.96], ["M8", 120.00, 185.96], ["M8", 160.00, 185.96], ["M8", 200.00, 185.96], ["M8", 240.00, 185.96], ["M8", 280.00, 185.96], ["M8", 40.00, 175.96], ["M8", 80.00, 175.96], ["M8", 120.00, 175.96], ["M8", 160.00, 175.96], ["M8", 200.00, 175.96], ["M8", 240.00, 175.96], ["M8", 280.00, 175.96], ["M8", 40.00, 165.96], ["M8", 80.00, 165.96], ["M8", 120.00, 165.96], ["M8", 160.00, 165.96], ["M8", 200.00, 165.96], ["M8", 240.00, 165.96], ["M8", 280.00, 165.96], ["M8", 40.00, 155.96], ["M8", 80.00, 155.96], ["M8", 120.00, 155.96], ["M8", 160.00, 155.96], ["M8", 200.00, 155.96], ["M8", 240.00, 155.96], ["M8", 280.00, 155.96], ["M8", 40.00, 145.96], ["M8", 80.00, 145.96], ["M8", 120.00, 145.96], ["M8", 160.00, 145.96], ["M8", 200.00, 145.96], ["M8", 240.00, 145.96], ["M8", 280.00, 145.96], ["M8", 40.00, 135.96], ["M8", 80.00, 135.96], ["M8", 120.00, 135.96], ["M8", 160.00, 135.96], ["M8", 200.00, 135.96], ["M8", 240.00, 135.96], ["M8", 280.00, 135.96], ["M8", 40.00, 125.96], ["M8", 80.00, 125.96], ["M8", 120.00, 125.96], ["M8", 160.00, 125.96], ["M8", 200.00, 125.96], ["M8", 240.00, 125.96], ["M8", 280.00, 125.96], ["M8", 40.00, 115.96], ["M8", 80.00, 115.96], ["M8", 120.00, 115.96], ["M8", 160.00, 115.96], ["M8", 200.00, 115.96], ["M8", 240.00, 115.96], ["M8", 280.00, 115.96], ["M8", 40.00, 105.96], ["M8", 80.00, 105.96], ["M8", 120.00, 105.96], ["M8", 160.00, 105.96], ["M8", 200.00, 105.96], ["M8", 240.00, 105.96], ["M8", 280.00, 105.96], ["M8", 40.00, 95.96], ["M8", 80.00, 95.96], ["M8", 120.00, 95.96], ["M8", 160.00, 95.96], ["M8", 200.00, 95.96], ["M8", 240.00, 95.96], ["M8", 280.00, 95.96], ["M8", 40.00, 85.96], ["M8", 80.00, 85.96], ["M8", 120.00, 85.96], ["M8", 160.00, 85.96], ["M8", 200.00, 85.96], ["M8", 240.00, 85.96], ["M8", 280.00, 85.96], ["M8", 40.00, 75.96], ["M8", 80.00, 75.96], ["M8", 120.00, 75.96], ["M8", 160.00, 75.96], ["M8", 200.00, 75.96], ["M8", 240.00, 75.96], ["M8", 280.00, 75.96], ["M8", 40.00, 65.96], ["M8", 80.00, 65.96], ["M8", 120.00, 65.96], ["M8", 160.00, 65.96], ["M8", 200.00, 65.96], ["M8", 240.00, 65.96], ["M8", 280.00, 65.96], ["M8", 40.00, 55.96], ["M8", 80.00, 55.96], ["M8", 120.00, 55.96], ["M8", 160.00, 55.96], ["M8", 200.00, 55.96], ["M8", 240.00, 55.96], ["M8", 280.00, 55.96], ["M8", 40.00, 45.96], ["M8", 80.00, 45.96], ["M8", 120.00, 45.96], ["M8", 160.00, 45.96], ["M8", 200.00, 45.96], ["M8", 240.00, 45.96], ["M8", 280.00, 45.96], ["M8", 40.00, 35.96], ["M8", 80.00, 35.96], ["M8", 120.00, 35.96], ["M8", 160.00, 35.96], ["M8", 200.00, 35.96], ["M8", 240.00, 35.96], ["M8", 280.00, 35.96], ["M8", 40.00, 25.96], ["M8", 80.00, 25.96], ["M8", 120.00, 25.96], ["M8", 160.00, 25.96], ["M8", 200.00, 25.96], ["M8", 240.00, 25.96], ["M8", 280.00, 25.96], ["M8", 40.00, 15.96], ["M8", 80.00, 15.96], ["M8", 120.00, 15.96], ["M8", 160.00, 15.96], ["M8", 200.00, 15.96], ["M8", 240.00, 15.96], ["M8", 280.00, 15.96], ["M8", 40.00, 5.96], ["M8", 80.00, 5.96], ["M8", 120.00, 5.96], ["M8", 160.00, 5.96], ["M8", 200.00, 5.96], ["M8", 240.00, 5.96], ["M8", 280.00, 5.96]]
