@@ -43,5 +43,21 @@ $(BUILD)/final/fno_tile.odb $(BUILD)/final/fno_tile.def &: $(BUILD)/final/inputs
 	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; false; }
 	grep -h "^final:" $(@D)/finish.log
 
+# HAND-OFF VIEWS
+# Each view is written in a session of its own, because a session with several corners loaded
+# gives every corner's view the slow corner's delays.
+$(BUILD)/views/fno_tile.lef $(BUILD)/views/fno_tile.v $(BUILD)/views/fno_tile.spef &: $(BUILD)/final/fno_tile.odb flow/views.tcl
+	mkdir -p $(@D)
+	BUILD=$(BUILD) THREADS=$(THREADS) VIEW=layout $(LAYOUT) -exit flow/views.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; false; }
+	grep -h "^views:" $(@D)/layout.log
+
+$(BUILD)/views/fno_tile_%.lib: $(BUILD)/views/model.sdc $(BUILD)/views/fno_tile.spef flow/views.tcl
+	BUILD=$(BUILD) THREADS=$(THREADS) VIEW=$* $(LAYOUT) -exit flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
+	grep -h "^views:" $(@D)/$*.log
+
+$(BUILD)/views/fno_tile_%.sdc: constraints/fno_tile_%.sdc $(BUILD)/views/fno_tile.spef flow/views.tcl
+	BUILD=$(BUILD) THREADS=$(THREADS) VIEW=$* $(LAYOUT) -exit flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
+	grep -h "^views:" $(@D)/$*.log
+
 # EQUIVALENCE
 include tools/eqcheck.mk
