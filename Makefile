@@ -5,7 +5,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final check-floorplan test-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final views check-floorplan test-floorplan FORCE
 
 synth: $(BUILD)/synth/fno_tile.v
 floorplan: $(BUILD)/floorplan/fno_tile.odb
@@ -66,6 +66,21 @@ $(BUILD)/final/fno_tile.gds: $(BUILD)/final/fno_tile.def flow/gds_merge.py
 $(BUILD)/final/fno_tile.png: $(BUILD)/final/fno_tile.def flow/picture.tcl
 	DEF=$(BUILD)/final/fno_tile.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, a timing model at each corner and the constraints of each mode.
+VIEWS = $(addprefix $(BUILD)/views/fno_tile,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+
+views: $(VIEWS)
+	python3 scripts/check_views.py $(BUILD)/views
+
+$(BUILD)/views/fno_tile.gds: $(BUILD)/final/fno_tile.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/views/model.sdc: constraints/fno_tile_func.sdc
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
 
 # FLOORPLAN AND SCAN RULES
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/floorplan/fno_tile.def openroad -exit scripts/check_floorplan.tcl

@@ -1,6 +1,6 @@
 .PHONY: loop-report loop-report-slow loop-report-fast slvt-share clock-report clock-report-slow \
   clock-report-typical clock-report-fast scan-flush xcheck xcheck-stopped xcheck-clocked test-checks \
-  test-loop-report test-slvt-share test-clock-report test-scan-flush test-xcheck
+  test-loop-report test-slvt-share test-clock-report test-scan-flush test-xcheck test-views
 
 # CHECK INPUTS
 # Each check reads the latest layout that the flow has written, or the synthesized netlist before
@@ -151,3 +151,17 @@ test-xcheck: $(XCHECK_VERILOG) $(CELL_MODELS)
 	  XCHECK_NETLIST=$(BAD)/xcheck/unreset_busy.v CHECKS=$(BAD) CELL_MODELS=$(CELL_MODELS) \
 	  > $(BAD)/xcheck/make.log 2>&1
 	grep -h "xcheck: FAIL clocked" $(BAD)/xcheck/clocked.log
+
+# HAND-OFF VIEWS
+# The check must fail on a copy of the views with one planted fault for each of its rules.
+VIEW_FAULTS = lef corners sdc gds
+
+test-views: views
+	python3 tests/views/make_bad_views.py $(BUILD)/views $(BUILD)/tests/bad_views
+	! python3 scripts/check_views.py $(BUILD)/tests/bad_views > $(BUILD)/tests/bad_views.log 2>&1
+	@caught=0; missed=0; \
+	for rule in $(VIEW_FAULTS); do \
+	  if grep -q "^FAIL $$rule:" $(BUILD)/tests/bad_views.log; then caught=$$((caught + 1)); \
+	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "$$caught passed, $$missed failed"; test $$missed -eq 0

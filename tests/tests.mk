@@ -34,6 +34,7 @@ ci:
 	$(MAKE) test-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) final
+	$(MAKE) test-views
 	$(MAKE) equivalence
 	$(MAKE) signoff-layout
 
