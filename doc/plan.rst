@@ -251,7 +251,12 @@ Power and threshold voltage
 The rails run on M1 and M2, a mesh on M5 and M6, and the tile's supply pins
 are straps on M8, at most 40 um apart for each rail. Signal routing stops at
 M7. The chip's M9 straps cross the M8 straps every 40 um, and the drop
-analysis is fed only at those crossings. Macro power is counted as 3.5 mW for
+analysis is fed only at those crossings. The M8 straps are 2 um wide, the
+layer's greatest width, and each rail has one every 10 um. A macro at the
+west edge lies 33 um from the nearest VSS feed point, and its current runs
+along the M8 straps, whose 0.4 ohm a square make them the main part of the
+path. With straps of 1.6 um every 20 um, that macro saw 3.73% of drop
+(run 005); the denser straps give each rail 2.5 times the cross-section. Macro power is counted as 3.5 mW for
 each 256x256 macro and 1.2 mW for each smaller one (estimates). LVT is the
 base library and carries the flip-flops and the clock tree. SLVT may take up
 to 25% of the cells on critical paths.

@@ -111,11 +111,19 @@ report_stage eco "recovered"
 
 set setup_slack [worst_slack -max -scene slow]
 set hold_slack [worst_slack -min -scene fast]
+
+# TEST INPUT TREES
+# Held constant by case analysis, the scan_en and test_mode trees have no slew in timing, so
+# neither the count nor the repair sees them, while sign-off holds their pins to the slew limit in
+# every mode. The case is lifted while the limits are counted and repaired, and set again for timing.
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "eco: %d slew, capacitance and fanout violations" $limits]
+puts [format "eco: %d slew, capacitance and fanout violations, the test input trees included" $limits]
 
 if {$setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
   puts "eco: nothing to repair"
+  set_case_analysis 0 $test_inputs
   global_connect
   write_db $build_dir/eco/fno_tile.odb
   write_def $build_dir/eco/fno_tile.def
@@ -135,6 +143,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
   if {$limits > 0} {
     repair_design
   }
+  set_case_analysis 0 $test_inputs
   if {$setup_slack < 0} {
     repair_timing -setup
   }
@@ -205,5 +214,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
   write_def $build_dir/eco/fno_tile.def
   extract after
   report_stage eco "after"
+  unset_case_analysis $test_inputs
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts [format "eco: after, %d slew, capacitance and fanout violations, the test input trees included" $limits]
+  set_case_analysis 0 $test_inputs
 }
 write_timing_report $build_dir/eco/timing.rpt
