@@ -77,21 +77,24 @@ skew and resets at every cycle of the start handshake.
 Mutants
 -------
 
-The sign-off's mutant check passes (run on commit ``093172f``). Three
-mutants survive:
+The sign-off's mutant check passes (runs 007 and 008 in ``runs/``, on
+commits ``acef9f8`` and ``81ed8d3``). One mutant survives:
 
 - ``mixed_buffer``: ``run_start`` stuck at 0 in the clear of the full flags.
   The flags are always empty when a run can start, because a run ends only
   when the last bank has been read, and a reset clears them too. No input
-  reaches the difference.
+  reaches the difference. This rests on that reasoning; the sign-off's proof
+  did not decide it, and no proof of our own was run.
+
+Two survivors of the same draw on earlier commits are now caught:
+
 - ``fno_tile``: ``test_mode`` stuck at 0 in the clock-gate test enable. The
-  bench holds ``test_mode`` and ``scan_en`` low, as in functional use. The
-  scan shift simulation of the layout runs with the gates held open, but it
-  does not run on the RTL. Not answered yet.
-- ``reset_sync``: the first flop stuck at 1, which releases the core reset one
-  cycle early. The release time is not visible at the ports to the cycle,
-  because every stream is idle and ``READY`` reaches the APB side through a
-  synchronizer. Not answered yet.
+  ``apb`` run ends in test mode, where the open gates make an idle tile's
+  ``out_tdata`` follow ``res_tdata``; with the mutant it holds.
+- ``reset_sync``: the core synchronizer's first flop stuck at 1, which
+  releases the core reset one cycle early. The ``reset_core`` run releases
+  ``rst_n`` at a phase where that moves ``READY`` by one ``apb_pclk`` cycle,
+  and the read at the second edge then reads it high.
 
 A fourth survivor, an early release of the mode bank, was answered by
 running the starved case over three batches.
@@ -99,8 +102,10 @@ running the starved case over three batches.
 Known weaknesses
 ----------------
 
-- The bench holds ``test_mode`` and ``scan_en`` low, so test-mode behaviour is
-  covered only by the scan shift simulation of the layout.
+- The bench holds ``scan_en`` low and raises ``test_mode`` only at the end of
+  the ``apb`` run, where it checks the idle output data. Scan shift is
+  simulated only on the layout, and the resets' bypass in test mode is not
+  exercised by the bench.
 - The reset runs reach a random start state in Verilator through its
   ``+verilator+rand+reset`` options among the plusargs, which can replace a
   start state chosen on the command line.

@@ -14,4 +14,6 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 004    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`004_first_full_signoff`
 005    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`005_full_signoff`
 006    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`005_full_signoff` (open: ir)
+007    acef9f8  sign-off    +22.6  0      +6.2    7 tracks  0      38,571  :doc:`007_grid_and_signoff_pass` (fail: electrical)
+008    81ed8d3  sign-off    +22.6  0      +6.2    7 tracks  0      38,571  :doc:`007_grid_and_signoff_pass` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
