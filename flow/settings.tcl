@@ -25,10 +25,11 @@ set macro_pin_channel 10.8
 # because each macro's obstruction fills its outline on M1 to M4 and touching outlines break the
 # spacing rules there.
 set macro_gap 0.2
-# The two banks of a 2x2 block stand a macro step apart. The channel between them gives the buses
+# The two banks of a 2x2 block stand two macro steps apart. The channel between them gives the buses
 # that cross a block M2 and M4 tracks beside M6, and parts the pins that met at the junction, where
-# the pin faces went over their capacity on global routes.
-set block_channel 2.16
+# the pin faces went over their capacity on global routes. One step left the mixed buffer's channel
+# full where it meets the outer pin faces, up to 2 tracks over at 6 gcell edges.
+set block_channel 4.32
 # The global router's gcells are 0.57 um squares counted from the die's origin.
 set gcell_size 0.57
 
