@@ -71,8 +71,8 @@ the commit named in the README.
      - The lead is set for the fast corner (at least 45 ps), and the paths into
        the macros get a 558 ps budget.
      - hold at FF in the sign-off run; the clock-lead report at both corners
-     - passes: lead 56.0 ps at FF and 99.6 ps at SS (run 008); hold
-       +6.2 ps at FF
+     - passes: lead 55.5 ps at FF and 102.4 ps at SS (run 009); hold
+       +7.2 ps at FF
    * - DR-6
      - Only the slot order C R R lets the inverse engine reach 768 cycles a
        plane, and only with at most 26 extra core stages.
@@ -88,7 +88,7 @@ the commit named in the README.
      - APB outputs come from flip-flops, and no APB input reaches an APB output
        through logic.
      - APB output setup in ``func`` at the slow corner
-     - passes: sign-off setup in ``func`` at SS, +22.6 ps worst (run 008)
+     - passes: sign-off setup in ``func`` at SS, +10.9 ps worst (run 009)
    * - DR-8
      - The cell limit of 168,000 lets 252,000 synthesized cells pass the size
        check, while the sign-off machine fits about 110,000.

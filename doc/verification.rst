@@ -77,8 +77,9 @@ skew and resets at every cycle of the start handshake.
 Mutants
 -------
 
-The sign-off's mutant check passes (runs 007 and 008 in ``runs/``, on
-commits ``acef9f8`` and ``81ed8d3``). One mutant survives:
+The sign-off's mutant check passes (runs 007 to 009 in ``runs/``, last on
+commit ``06776f9``), with 29 of 30 mutants and all 20 in control logic
+caught. One mutant survives:
 
 - ``mixed_buffer``: ``run_start`` stuck at 0 in the clear of the full flags.
   The flags are always empty when a run can start, because a run ends only

@@ -16,4 +16,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 006    6a326c8  sign-off    +11.6  0      +8.2    0         0      38,610  :doc:`005_full_signoff` (open: ir)
 007    acef9f8  sign-off    +22.6  0      +6.2    7 tracks  0      38,571  :doc:`007_grid_and_signoff_pass` (fail: electrical)
 008    81ed8d3  sign-off    +22.6  0      +6.2    7 tracks  0      38,571  :doc:`007_grid_and_signoff_pass` (pass)
+009    06776f9  sign-off    +10.9  0      +7.2    0         0      38,749  :doc:`009_bank_channel` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
