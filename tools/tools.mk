@@ -44,8 +44,7 @@ $(BUILD)/final/fno_tile.odb $(BUILD)/final/fno_tile.def &: $(BUILD)/final/inputs
 	grep -h "^final:" $(@D)/finish.log
 
 # HAND-OFF VIEWS
-# Each view is written in a session of its own, because a session with several corners loaded
-# gives every corner's view the slow corner's delays.
+# Each view is written in a session of its own, with only its corner read.
 $(BUILD)/views/fno_tile.lef $(BUILD)/views/fno_tile.v $(BUILD)/views/fno_tile.spef &: $(BUILD)/final/fno_tile.odb flow/views.tcl
 	mkdir -p $(@D)
 	BUILD=$(BUILD) THREADS=$(THREADS) VIEW=layout $(LAYOUT) -exit flow/views.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; false; }
