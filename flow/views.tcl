@@ -6,8 +6,8 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # ONE CORNER A SESSION
-# With several corners loaded, a timing model of the fast corner takes the slow corner's clock and
-# cell delays, so each view is written in a session that reads only its own corner.
+# Each timing view is written from a session that has read only its own corner, so that no view can
+# take another corner's delays.
 source flow/timing.tcl
 set view_corner [expr {$view eq "fast" ? "fast" : "slow"}]
 set corners [dict create $view_corner [dict get $corners $view_corner]]
