@@ -36,6 +36,20 @@ set congestion $build_dir/route/congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion
 report_overflow "global route"
+
+# The floorplan put each macro's pin edge just inside a gcell of the size in the settings, from the
+# die's origin, so the router's own grid must be that one.
+set gcell_grid [[ord::get_db_block] getGCellGrid]
+set dbu [[ord::get_db_block] getDefUnits]
+foreach axis {X Y} {
+  set lines [$gcell_grid getGrid$axis]
+  set origin [expr {double([lindex $lines 0]) / $dbu}]
+  set step [expr {double([lindex $lines 1] - [lindex $lines 0]) / $dbu}]
+  if {abs($origin) > 1e-6 || abs($step - $gcell_size) > 1e-6} {
+    error "route: the router's $axis gcells start at $origin um with a step of $step um, the floorplan took $gcell_size um from 0"
+  }
+}
+puts "route: gcells of $gcell_size um from the die's origin, as the floorplan took them"
 estimate_parasitics -global_routing
 report_stage route "global route"
 
