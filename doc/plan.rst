@@ -275,7 +275,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``992d888``, the last commit that changed
-``rtl/``. The full sign-off runs of the routed layout (runs 004 and 005 in
+``rtl/``. The full sign-off runs of the routed layout (runs 004 to 009 in
 ``runs/``) called for no RTL change. A later RTL change needs a reason from a
 report, a review or a failing test, and runs through the whole flow and the
 sign-off again.
