@@ -85,7 +85,13 @@ caught. One mutant survives:
   The flags are always empty when a run can start, because a run ends only
   when the last bank has been read, and a reset clears them too. No input
   reaches the difference. This rests on that reasoning; the sign-off's proof
-  did not decide it, and no proof of our own was run.
+  did not decide it, and no proof of our own was run. The premise is
+  asserted in simulation (see Premise assertions below): at every run start
+  both flags are empty and no bank is being set, which is exactly the
+  condition under which the mutant's next state equals the design's. It
+  held at every run start of the ten sign-off runs (178 starts) and of the
+  4- and 2-lane runs. This checks the premise on the simulated traffic only;
+  it is not a proof.
 
 Two survivors of the same draw on earlier commits are now caught:
 
@@ -99,6 +105,22 @@ Two survivors of the same draw on earlier commits are now caught:
 
 A fourth survivor, an early release of the mode bank, was answered by
 running the starved case over three batches.
+
+Premise assertions
+------------------
+
+The sign-off's bench does not reach inside the design, so assertions on
+internal signals stand in ``tests/premises/`` and are bound into
+``fno_tile`` only in the project's own builds of the same bench:
+``make premises`` builds it at 8 lanes and runs the ten sign-off runs, and
+``make lanes`` builds the 4- and 2-lane benches with them. A run passes
+only with ``BENCH PASS``, no failed assertion, and at least one run start
+checked; each run prints how many it checked. ``make test-premises`` drives
+the assertion module alone with a start while one bank is full and passes
+only when the assertion stops that bench.
+
+- ``mixed_idle_at_start``: at ``run_start`` the mixed buffer's full flags
+  are both empty and ``mixw_set`` is zero.
 
 Known weaknesses
 ----------------

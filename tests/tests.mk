@@ -29,7 +29,8 @@ ci:
 	$(MAKE) test-cases
 	$(MAKE) -j8 unit
 	$(MAKE) signoff-function
-	$(MAKE) -j2 lanes
+	$(MAKE) test-premises
+	$(MAKE) -j3 lanes premises
 	$(MAKE) place
 	$(MAKE) test-floorplan
 	$(MAKE) signoff-early
@@ -44,11 +45,18 @@ ci:
 LANE_BUILD = build/lanes
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-$(LANE_BUILD)/lanes%/bench: $(RTL) tb/fno_tile_tb.sv models/ICGx1_ASAP7_75t_L.sv
+PREMISES = tests/premises/fno_tile_premises.sv tests/premises/premises_bind.sv
+
+# The bench with the premise assertions bound in. Argument: the lane count.
+define build_bench
 	mkdir -p $(@D)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --x-initial unique --x-assign unique -DFNO_LANES=$* --Mdir $(@D) --top-module fno_tile_tb -o bench \
-	  models/*.sv $(BENCH_RTL) tb/fno_tile_tb.sv > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
+	  --x-initial unique --x-assign unique -DFNO_LANES=$(1) --Mdir $(@D) --top-module fno_tile_tb -o bench \
+	  models/*.sv $(BENCH_RTL) $(PREMISES) tb/fno_tile_tb.sv > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
+endef
+
+$(LANE_BUILD)/lanes%/bench: $(RTL) tb/fno_tile_tb.sv models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
+	$(call build_bench,$*)
 
 LANE_PLUSARGS = python3 -c "import json; print([e['plusargs'] for e in json.load(open('tests/lane_runs.json')) if e['lanes'] == $*][0])"
 
@@ -60,3 +68,38 @@ lanes-%: $(LANE_BUILD)/lanes%/bench tests/lane_runs.json FORCE
 .PHONY: lanes
 lanes: lanes-4 lanes-2
 .PRECIOUS: $(LANE_BUILD)/lanes%/bench
+
+# PREMISES
+# The sign-off's runs, at 8 lanes, on the bench with the assertions of tests/premises bound into
+# the design. A run passes when its last line other than the simulator's closing report is
+# BENCH PASS, with no BENCH FAIL, error or failed assertion, and a zero exit, and when the
+# assertions applied to at least one run start.
+PREMISE_BUILD = build/premises
+PREMISE_RUNS = python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]"
+
+$(PREMISE_BUILD)/bench/bench: $(RTL) tb/fno_tile_tb.sv models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
+	$(call build_bench,8)
+
+.PHONY: premises test-premises
+premises: $(PREMISE_BUILD)/bench/bench
+	@$(PREMISE_RUNS) | { n=0; bad=0; while read -r args; do n=$$((n + 1)); log=$(PREMISE_BUILD)/run$$n.log; \
+	  $< $$args +period_ns=0.714 > $$log 2>&1; status=$$?; \
+	  starts=$$(sed -n 's/^PREMISE run starts checked \([0-9]*\)$$/\1/p' $$log); \
+	  if test $$status -eq 0 && test "$$(grep -v "^- \|^PREMISE run starts" $$log | tail -n 1)" = "BENCH PASS" \
+	    && ! grep -q "BENCH FAIL\|PREMISE FAIL\|%Error\|Assertion failed" $$log && test "$${starts:-0}" -gt 0; then \
+	    echo "premises: pass, $$starts starts, $$args"; else echo "premises: FAIL, $${starts:-no} starts, $$args (see $$log)"; bad=$$((bad + 1)); fi; \
+	done; test $$n -gt 0 || { echo "premises: no runs read"; exit 1; }; \
+	echo "premises: $$((n - bad)) of $$n runs pass"; test $$bad -eq 0; }
+
+# The planted fault must stop its bench with the assertion's message.
+$(PREMISE_BUILD)/bad/bench: tests/premises/fno_tile_premises.sv tests/premises/premises_bad_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(@D) --top-module premises_bad_tb -o bench \
+	  $^ > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
+
+test-premises: $(PREMISE_BUILD)/bad/bench
+	@$< > $(PREMISE_BUILD)/bad.log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -q "PREMISE FAIL mixed buffer full 10, set 00" $(PREMISE_BUILD)/bad.log \
+	  && ! grep -q "planted fault not seen" $(PREMISE_BUILD)/bad.log; then \
+	  echo "test-premises: planted fault caught"; else echo "test-premises: planted fault NOT caught"; \
+	  cat $(PREMISE_BUILD)/bad.log; exit 1; fi
