@@ -62,7 +62,7 @@ LANE_PLUSARGS = python3 -c "import json; print([e['plusargs'] for e in json.load
 
 lanes-%: $(LANE_BUILD)/lanes%/bench tests/lane_runs.json FORCE
 	$< $$($(LANE_PLUSARGS)) +period_ns=0.714 > $(LANE_BUILD)/lanes$*.log 2>&1; \
-	status=$$?; grep "FIGURE\|BENCH\|cycles a plane" $(LANE_BUILD)/lanes$*.log; \
+	status=$$?; grep "FIGURE\|BENCH\|cycles a plane\|PREMISE" $(LANE_BUILD)/lanes$*.log; \
 	test $$status -eq 0 && grep -q "^BENCH PASS" $(LANE_BUILD)/lanes$*.log && ! grep -q "BENCH FAIL" $(LANE_BUILD)/lanes$*.log
 
 .PHONY: lanes
