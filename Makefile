@@ -20,7 +20,7 @@ final: $(BUILD)/final/fno_tile.gds $(BUILD)/final/fno_tile.png
 # them with their checksums, and is rewritten only when that list differs.
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl tools/tools.mk
 SYNTH_INPUTS = tools/synth.tcl constraints/fno_tile_func.sdc tools/tools.mk $(RTL)
-FLOORPLAN_INPUTS = $(BUILD)/synth/fno_tile.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+FLOORPLAN_INPUTS = $(BUILD)/synth/fno_tile.v flow/floorplan.tcl flow/outline.tcl flow/pins.csv flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(BUILD)/floorplan/fno_tile.def flow/place.tcl flow/scan.tcl constraints/fno_tile_func.sdc $(FLOW_COMMON)
 TIMED_COMMON = flow/timing.tcl constraints/fno_tile_func.sdc $(FLOW_COMMON)
 CTS_INPUTS = $(BUILD)/place/fno_tile.def flow/cts.tcl $(TIMED_COMMON)
@@ -84,13 +84,13 @@ $(BUILD)/views/model.sdc: constraints/fno_tile_func.sdc
 
 # FLOORPLAN AND SCAN RULES
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/floorplan/fno_tile.def openroad -exit scripts/check_floorplan.tcl
-PLANTED_FAULTS = macro_halo macro_face south_pins west_pins scan_chain
+PLANTED_FAULTS = macro_halo macro_face south_pins west_pins scan_chain pin_table
 
 check-floorplan: $(BUILD)/place/fno_tile.def
 	PLACED_DEF=$(BUILD)/place/fno_tile.def $(CHECK_FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \
 	status=$$?; grep "^FAIL\|^floorplan check" $(BUILD)/place/check_floorplan.log; exit $$status
 
-# The check must also fail on a copy of the placed layout with one planted fault for each of five rules.
+# The check must also fail on a copy of the placed layout with one planted fault for each of six rules.
 test-floorplan: check-floorplan
 	mkdir -p $(BUILD)/tests
 	PLACED_DEF=$(BUILD)/place/fno_tile.def BAD_DEF=$(BUILD)/tests/bad_floorplan.def \

@@ -37,6 +37,23 @@ Pins and layers
 - Signal routing inside the block uses M2 to M7. M8 carries only the supply
   pins, and M9 is free for the chip.
 
+Pins
+----
+
+Every signal pin has a fixed place, shared by all 16 tiles, so that the
+stream router abuts the same pins in each. The table gives each pin's edge,
+layer and centre in um from the die's origin. The streams are on the south
+edge on M5 and every other signal pin is on the west edge on M4, each a
+0.024 x 0.084 um rectangle that touches the die edge with its short side.
+The floorplan stage places every pin from this table, and the floorplan
+check (``make check-floorplan``) fails on a placed pin whose edge or layer
+differs from its row or whose centre is more than 1 nm away, and on a port
+without a row or a row without a port.
+
+.. csv-table:: Signal pins
+   :file: ../flow/pins.csv
+   :header-rows: 1
+
 Power
 -----
 

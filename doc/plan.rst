@@ -201,12 +201,9 @@ Floorplan
 
 The macros take 25,193 um2: eight 256x256 macros of 33.25 x 84 um, four
 256x32 macros of 8.36 x 42 um and four 128x64 macros of 16.72 x 21.6 um. The
-core is sized from the synthesized netlist at 63% utilization (standard cells
-and macros over the core area) with an outline of 1.4:1 and the long side
-south. With about 10,000 um2 of cells the estimate is
-
-.. math:: \frac{25{,}193 + 10{,}000}{0.63} = 55{,}900 \text{ um}^2,
-   \quad H = \sqrt{55{,}900 / 1.4} = 200 \text{ um}, \quad W = 280 \text{ um}.
+die is 288.684 x 206.280 um, 1.4:1 with the long side south, at 63% starting
+utilization (standard cells and macros over the core area). Its derivation
+is given under Frozen outline below.
 
 - The forward engine, its row-pair buffer and its row-bin macros take the
   west strip. The mode buffer is a 2 x 2 block east of it. The lanes and the
@@ -221,9 +218,54 @@ south. With about 10,000 um2 of cells the estimate is
 - Every stream is on the south edge in the stream router's order, west to
   east: ``act_*``, ``wgt_*``, ``res_*``, ``out_*``; within a stream ``tdata``
   from bit 0, then ``tlast``, ``tvalid``, ``tready``. APB, ``busy``, the
-  clocks, the resets and the test pins are on the west edge.
+  clocks, the resets and the test pins are on the west edge. Each pin's
+  place is listed in :doc:`integration` (Pins).
 - The broadcast register and the stage-A control register sit at the middle
   of the lane column, so every lane is within about 100 um of them.
+
+Frozen outline
+--------------
+
+We derived the outline once, from the netlist frozen at RTL freeze, and the
+die, the core, the strip edges and every pin now stand in committed files,
+``flow/outline.tcl`` and the pin table ``flow/pins.csv``. They no longer
+follow the netlist. The frozen netlist has 10,988 um2 of cells, so the core
+at 63% is
+
+.. math:: \frac{10{,}988 + 25{,}193}{0.63} = 57{,}431 \text{ um}^2.
+
+- The core margin is 2.16 um (eight rows) on every side. Core width w and
+  height h solve w h = 57,431 um2 and w + 4.32 = 1.4 (h + 4.32). Rounded to
+  748 rows and 5,266 sites, the core is 284.364 x 201.960 um and the die
+  288.684 x 206.280 um.
+- Each 2 x 2 block takes 67.948 um of the core width, with room for its
+  columns to move onto the gcell grid. The west, centre and east strips
+  share the remaining 148.468 um so that each strip's free area, after its
+  own macros, is in proportion to its cells, and no strip is narrower than
+  its macros and their pin channels.
+- The centre strip is held at that least width, 56.700 um. The west strip
+  takes 54.702 um for 6,446 um2 of cells and the east strip 37.066 um for
+  4,230 um2. The lane cells were counted with the west strip, because their
+  escaped names (``gen_lane\[0\]``) matched no unit. Counted in the centre,
+  they would give 41.04 um west and 50.73 um east. Run 009 signed off with
+  the strips as frozen.
+- The pins are spread evenly, each stream under its unit: ``act_*`` under
+  the west strip, ``wgt_*`` under the centre strip, ``res_*`` and ``out_*``
+  under the two halves of the east strip. The west pins run from the core's
+  south edge to 2.16 um below the lower row-bin macro.
+
+``scripts/freeze_floorplan.tcl`` wrote both files from run 009's floorplan
+DEF (``FLOORPLAN_DEF=... openroad -exit scripts/freeze_floorplan.tcl``).
+The pin table is generated too, though a CSV file has no place to say so.
+
+The floorplan stage prints the cell area and the starting utilization. It
+stops when a macro leaves the core, comes within the macro gap of another or
+has a macro in its pin channel, and above 73.8% starting utilization. In
+run 009, scan, port buffers and repair made the cells 15% larger by the end
+of placement, and global placement fills the 28,285 um2 of free rows
+(outside the macros, their halos and the taps) to at most 70%:
+
+.. math:: \frac{25{,}193 + 0.70 \times 28{,}285 / 1.15}{57{,}430} = 73.8\%.
 
 Size and lane count
 -------------------

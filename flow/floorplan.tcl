@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/outline.tcl
 source flow/libraries.tcl
 set build_dir $::env(BUILD)
 set_thread_count $::env(THREADS)
@@ -8,15 +9,7 @@ link_design fno_tile
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# AREA BY STRIP
-# The die is cut into strips from west to east along the data flow. Units that have no strip of
-# their own (resets, control, the top's port gates) stay with the APB pins in the west strip.
-set strip_units {
-  west {u_act_ingress u_fwd_engine u_apb_regs u_tile_ctrl u_core_reset_sync u_apb_reset_sync}
-  centre {u_mode_buffer u_weight_stage u_mix_ctrl gen_lane}
-  east {u_mixed_buffer u_inv_engine u_out_egress}
-}
-set strip_area {west 0.0 centre 0.0 east 0.0}
+# CELL AREA
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,43 +17,31 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    continue
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
-  set cell_area [expr {$cell_area + $area}]
-  regsub {[.\[].*$} [$inst getName] {} unit
-  set strip west
-  dict for {name units} $strip_units {
-    if {$unit in $units} {
-      set strip $name
-    }
-  }
-  dict set strip_area $strip [expr {[dict get $strip_area $strip] + $area}]
 }
-puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # DIE AND CORE
-# The core holds cells and macros at the target utilization, and the die keeps the 1.4:1 outline
-# with its long side south. With the core margin g on every side, width w and height h of the
-# core solve w h = A and w + 2g = 1.4 (h + 2g), a quadratic in h.
+# The outline, the strip edges and the pins are frozen in flow/outline.tcl and flow/pins.csv, and
+# no longer follow the netlist's cell area.
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
+  $cell_area $macro_area [expr {100 * $utilization}]]
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set gap_term [expr {2.0 * ($die_aspect - 1.0) * $core_margin}]
-set height [expr {(-$gap_term + sqrt($gap_term ** 2 + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set rows [expr {round($height / $row_height)}]
-set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_margin + $core_width}]
-set core_y1 [expr {$core_margin + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height \
-  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+  [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}]]
+# The die is cut into strips from west to east along the data flow: the west strip, the mode
+# buffer's 2x2 block, the centre strip, the mixed buffer's block and the east strip.
+puts [format "floorplan: strips west %.2f, centre %.2f, east %.2f um wide" \
+  [expr {$west_x1 - $core_x0}] [expr {$centre_x1 - $mode_x1}] [expr {$core_x1 - $mixed_x1}]]
 
 # MACRO QUERY
 proc find_macro {path master} {
@@ -76,65 +57,16 @@ proc macro_size {inst} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# STRIP WIDTHS
-# The two 2x2 blocks of 256x256 macros have a fixed width. The rest of the core width is shared
-# so that each strip's free area, after its own macros, is in proportion to its cells. A strip is
-# never narrower than its macros and the free channel in front of their pins.
+# MACRO SIZES
 set big [find_macro u_mode_buffer.u_sram_b0_m0.u_macro fakeram7_256x256]
-lassign [macro_size $big] big_width big_height
+set big_width [lindex [macro_size $big] 0]
 set small [find_macro u_fwd_engine.u_rowbin_b0.u_macro fakeram7_256x32]
-lassign [macro_size $small] small_width small_height
+set small_width [lindex [macro_size $small] 0]
 set weight [find_macro u_weight_stage.u_sram_b0_m0.u_macro fakeram7_128x64]
-lassign [macro_size $weight] weight_width weight_height
+set weight_width [lindex [macro_size $weight] 0]
 # A column of macros moves by up to a gcell and a site to put its pin edge on the global routing
-# grid (see MACRO PLACEMENT), and two columns side by side keep the macro gap between them.
+# grid (see MACRO PLACEMENT).
 set column_slack [expr {$gcell_size + $site_width}]
-set block_width [expr {2 * $big_width + $macro_gap + 2 * $column_slack}]
-set strip_macro [dict create \
-  west [expr {2 * $small_width * $small_height}] \
-  centre [expr {4 * $weight_width * $weight_height}] \
-  east [expr {2 * $small_width * $small_height}]]
-set strip_least [dict create \
-  west [expr {$small_width + $column_slack + $macro_pin_channel + 2 * $site_width}] \
-  centre [expr {2 * $weight_width + $macro_gap + 2 * $column_slack + 2 * $macro_pin_channel + 4 * $site_width}] \
-  east [expr {$small_width + $column_slack + $macro_pin_channel + 2 * $site_width}]]
-set strip_total [expr {$core_width - 2 * $block_width}]
-set open_strips {west centre east}
-set open_total $strip_total
-while {[llength $open_strips]} {
-  set macros 0.0
-  set cells 0.0
-  foreach strip $open_strips {
-    set macros [expr {$macros + [dict get $strip_macro $strip]}]
-    set cells [expr {$cells + [dict get $strip_area $strip]}]
-  }
-  set free_total [expr {$open_total * $core_height - $macros}]
-  set narrow {}
-  foreach strip $open_strips {
-    set free [expr {$free_total * [dict get $strip_area $strip] / max($cells, 1.0)}]
-    dict set strip_width $strip [expr {($free + [dict get $strip_macro $strip]) / $core_height}]
-    if {[dict get $strip_width $strip] < [dict get $strip_least $strip]} {
-      lappend narrow $strip
-    }
-  }
-  if {![llength $narrow]} {
-    break
-  }
-  foreach strip $narrow {
-    dict set strip_width $strip [dict get $strip_least $strip]
-    set open_total [expr {$open_total - [dict get $strip_least $strip]}]
-    set open_strips [lsearch -all -inline -not -exact $open_strips $strip]
-  }
-}
-foreach strip {west centre east} {
-  dict set strip_width $strip [expr {round([dict get $strip_width $strip] / $site_width) * $site_width}]
-}
-set west_x1 [expr {$core_x0 + [dict get $strip_width west]}]
-set mode_x1 [expr {$west_x1 + $block_width}]
-set centre_x1 [expr {$mode_x1 + [dict get $strip_width centre]}]
-set mixed_x1 [expr {$centre_x1 + $block_width}]
-puts [format "floorplan: strips west %.2f, centre %.2f, east %.2f um wide" \
-  [dict get $strip_width west] [dict get $strip_width centre] [expr {$core_x1 - $mixed_x1}]]
 
 # MACRO PLACEMENT
 # Every macro sits flush with the north edge of the core, so the south band stays whole for the
@@ -211,84 +143,147 @@ place_column {u_mixed_buffer.u_sram_b0_m1.u_macro u_mixed_buffer.u_sram_b1_m1.u_
 # inverse corner turn on the east edge, facing the inverse engine
 place_column {u_inv_engine.u_turn_b0.u_macro u_inv_engine.u_turn_b1.u_macro} fakeram7_256x32 $x_small_east R0
 
+# MACRO FIT
+# Every macro must lie in the core, keep the macro gap to the others and see no other macro in the
+# pin channel in front of its pins. A strip that has become too narrow for its macros fails here.
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     if {![$inst isPlaced]} {
       error "floorplan: macro [$inst getName] was not placed"
     }
     $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    dict set macros [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
   }
 }
-
-# SOUTH PINS
-# Streams leave by the south edge in the stream router's order. Each stream is spread under the
-# strip of the unit that serves it, tdata from bit 0, then tlast, tvalid and tready.
-proc stream_pins {name width} {
-  set pins {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend pins "${name}_tdata\[$bit\]"
+set core [$block getCoreArea]
+set gap [expr {round($macro_gap * $dbu)}]
+set depth [expr {round($macro_pin_channel * $dbu)}]
+dict for {name macro} $macros {
+  lassign $macro x0 y0 x1 y1 orient
+  if {$orient eq "R0"} {
+    set front [list [expr {$x0 - $depth}] $y0 $x0 $y1]
+  } else {
+    set front [list $x1 $y0 [expr {$x1 + $depth}] $y1]
   }
-  lappend pins ${name}_tlast ${name}_tvalid ${name}_tready
-}
-proc spread_pins {pins layer edge low high} {
-  set step [expr {($high - $low) / [llength $pins]}]
-  set position [expr {$low + $step / 2.0}]
-  foreach pin $pins {
-    if {$edge eq "south"} {
-      set location [list $position 0]
-    } else {
-      set location [list 0 $position]
+  foreach box [list [lrange $macro 0 3] $front] {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < [$core xMin] || $by0 < [$core yMin] || $bx1 > [$core xMax] || $by1 > [$core yMax]} {
+      error "floorplan: $name or its pin channel reaches out of the core"
     }
-    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
-    set position [expr {$position + $step}]
+  }
+  set near [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+  dict for {other box} $macros {
+    if {$other ne $name && ([overlaps $near [lrange $box 0 3]] || [overlaps $front [lrange $box 0 3]])} {
+      error "floorplan: $other stands within the macro gap or the pin channel of $name"
+    }
   }
 }
-set east_mid [expr {($mixed_x1 + $core_x1) / 2.0}]
-spread_pins [stream_pins act 64] $south_pin_layer south $core_x0 $west_x1
-spread_pins [stream_pins wgt 256] $south_pin_layer south $mode_x1 $centre_x1
-spread_pins [stream_pins res 64] $south_pin_layer south $mixed_x1 $east_mid
-spread_pins [stream_pins out 64] $south_pin_layer south $east_mid $core_x1
 
-# WEST PINS
-# APB, status, clocks, resets and test pins share the west edge below the row-bin macros, from
-# south to north. Each chain's scan_in and scan_out stand together, chain 0 southmost, as the
-# chains are cut in bands from south to north.
-set west_pins {}
-for {set bit 0} {$bit < 12} {incr bit} {
-  lappend west_pins "apb_paddr\[$bit\]"
+# PINS
+# Every signal port is placed at its row of the pin table, because the stream router abuts the
+# same pins in all 16 tiles. The table was written from the frozen floorplan, with the streams
+# spread under their strips in the router's order and the west pins below the row-bin macros.
+set pin_table flow/pins.csv
+set table [open $pin_table]
+if {[gets $table] ne "port,edge,layer,x,y"} {
+  error "floorplan: $pin_table does not start with the header port,edge,layer,x,y"
 }
-lappend west_pins apb_psel apb_penable apb_pwrite
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend west_pins "apb_pwdata\[$bit\]"
+set pins {}
+while {[gets $table line] >= 0} {
+  lassign [split $line ,] port edge layer x y
+  dict set pins $port [list $edge $layer $x $y]
 }
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend west_pins "apb_pstrb\[$bit\]"
-}
-lappend west_pins apb_pready
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend west_pins "apb_prdata\[$bit\]"
-}
-lappend west_pins apb_pslverr apb_pclk apb_presetn busy rst_n clk scan_en test_mode
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set rowbin_y0 [[[find_macro u_fwd_engine.u_rowbin_b1.u_macro fakeram7_256x32] getBBox] yMin]
-set west_top [expr {double($rowbin_y0) / $dbu - $macro_halo}]
-spread_pins $west_pins $west_pin_layer west $core_y0 $west_top
-
-set unplaced {}
+close $table
+set ports {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
+  lappend ports [$bterm getName]
+}
+set unlisted {}
+foreach port $ports {
+  if {![dict exists $pins $port]} {
+    lappend unlisted $port
   }
 }
-if {[llength $unplaced]} {
-  error "floorplan: ports without a pin: $unplaced"
+set unknown {}
+foreach port [dict keys $pins] {
+  if {$port ni $ports} {
+    lappend unknown $port
+  }
 }
+if {[llength $unlisted] || [llength $unknown]} {
+  error "floorplan: ports without a row in $pin_table: $unlisted; rows without a port: $unknown"
+}
+set edge_layers [dict create south $south_pin_layer west $west_pin_layer]
+dict for {port pin} $pins {
+  lassign $pin edge layer x y
+  if {![dict exists $edge_layers $edge] || [dict get $edge_layers $edge] ne $layer} {
+    error "floorplan: $port is on $edge $layer, which flow/settings.tcl does not give"
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y]
+}
+
+# The pin placer takes a position as it is given. Each pin must still touch its edge of the die
+# and stand on a track of its layer, so that the router can reach it.
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+set tracks {}
+foreach {edge layer axis} [list south $south_pin_layer X west $west_pin_layer Y] {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  foreach position [$grid getGrid$axis] {
+    dict set tracks $edge $position 1
+  }
+}
+set misplaced {}
+dict for {port pin} $pins {
+  lassign $pin edge layer x y
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  if {$edge eq "south"} {
+    set ok [expr {[$box yMin] == [$die yMin] && [dict exists $tracks south [expr {round($x * $dbu)}]]}]
+  } else {
+    set ok [expr {[$box xMin] == [$die xMin] && [dict exists $tracks west [expr {round($y * $dbu)}]]}]
+  }
+  if {!$ok} {
+    lappend misplaced $port
+  }
+}
+if {[llength $misplaced]} {
+  error "floorplan: pins off their edge or off the tracks: [lrange $misplaced 0 9]"
+}
+puts "floorplan: [dict size $pins] pins placed from $pin_table"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ROOM FOR THE CELLS
+# Scan flops, port buffers and repair made the cells 15% larger by the end of placement in run
+# 009, and global placement fills the free rows to at most the placement density. A netlist whose
+# cells, grown by as much, would fill them further no longer fits the frozen core.
+set placement_growth 1.15
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $tap_cell} {
+    set free_area [expr {$free_area - double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set utilization_limit [expr {($macro_area + $place_density * $free_area / $placement_growth) / $core_area}]
+puts [format "floorplan: %.0f um2 of free rows, starting utilization at most %.1f%%" $free_area [expr {100 * $utilization_limit}]]
+if {$utilization > $utilization_limit} {
+  error [format "floorplan: starting utilization %.1f%% is over the %.1f%% that the frozen core holds" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
 
 # POWER GRID
 source flow/pdn.tcl

@@ -248,6 +248,78 @@ foreach port $west_ports {
 }
 verdict west_pins [expr {![llength $misplaced]}] "[llength $west_ports] APB, status, clock, reset and test pins on the west edge[expr {[llength $misplaced] ? ", not so: [lrange $misplaced 0 5]" : ""}]"
 
+# PIN TABLE
+# Every port stands where the pin table puts it, on the same edge and layer and with its centre
+# within one database unit of the table's position, and the table has a row for every port.
+proc pin_edge {box} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign $box x0 y0 x1 y1
+  if {$y0 == [$die yMin]} {
+    return south
+  } elseif {$x0 == [$die xMin]} {
+    return west
+  } elseif {$y1 == [$die yMax]} {
+    return north
+  } elseif {$x1 == [$die xMax]} {
+    return east
+  }
+  return inside
+}
+set pin_table flow/pins.csv
+set table_rows {}
+set table_faults {}
+if {[catch {open $pin_table} table]} {
+  lappend table_faults "cannot read $pin_table"
+} else {
+  if {[gets $table] ne "port,edge,layer,x,y"} {
+    lappend table_faults "no header in $pin_table"
+  }
+  while {[gets $table line] >= 0} {
+    set fields [split $line ,]
+    lassign $fields port edge layer x y
+    if {[llength $fields] != 5 || ![string is double -strict $x] || ![string is double -strict $y]} {
+      lappend table_faults "unread row '$line'"
+      continue
+    }
+    dict set table_rows $port [list $edge $layer $x $y]
+  }
+  close $table
+}
+set dbu [$block getDbUnitsPerMicron]
+set table_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr table_ports
+  set port [$bterm getName]
+  set box [pin_box $port]
+  set bpins [$bterm getBPins]
+  if {![llength $bpins] || ![llength [[lindex $bpins 0] getBoxes]]} {
+    lappend table_faults "$port has no pin"
+    continue
+  }
+  set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
+  set x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+  set y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+  set placed [format "%s %s %.3f %.3f" [pin_edge $box] $layer [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  if {![dict exists $table_rows $port]} {
+    lappend table_faults "$port at $placed has no row"
+    continue
+  }
+  lassign [dict get $table_rows $port] row_edge row_layer row_x row_y
+  dict unset table_rows $port
+  if {[pin_edge $box] ne $row_edge || $layer ne $row_layer
+      || abs($x - $row_x * $dbu) > 1.001 || abs($y - $row_y * $dbu) > 1.001} {
+    lappend table_faults [format "%s at %s, table %s %s %.3f %.3f" $port $placed $row_edge $row_layer $row_x $row_y]
+  }
+}
+foreach port [dict keys $table_rows] {
+  lappend table_faults "row $port has no port"
+}
+verdict pin_table [expr {![llength $table_faults] && $table_ports > 0}] \
+  "$table_ports ports against $pin_table[expr {[llength $table_faults] ? ", [llength $table_faults] differ: [join [lrange $table_faults 0 7] {; }]" : ""}]"
+
 # STREAMS UNDER THEIR UNITS
 # The middle of each stream's pins lies within the span of its unit's cells, east to west, less
 # the outer 2% of them on each side.

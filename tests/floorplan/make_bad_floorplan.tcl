@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PLANTED FAULTS
-# One for each of five rules of the floorplan check, which must fail on every one of them.
+# One for each of six rules of the floorplan check, which must fail on every one of them.
 
 # mirrored macro: the lane side of the mode buffer turned to face its neighbour
 set macro [$block findInst u_mode_buffer.u_sram_b0_m1.u_macro]
@@ -44,6 +44,10 @@ lassign [pin_shape busy] busy_pin busy_layer x0 y0 x1 y1
 set die [$block getDieArea]
 set x [expr {[$die xMax] / 2}]
 set_pin_shape $busy_pin [[[ord::get_db] getTech] findLayer M5] $x [expr {[$die yMax] - 48}] [expr {$x + 24}] [$die yMax]
+
+# stream pin three M5 tracks east of its row in the pin table, still in order
+lassign [pin_shape "act_tdata\[40\]"] moved_pin moved_layer x0 y0 x1 y1
+set_pin_shape $moved_pin $moved_layer [expr {$x0 + 3 * 48}] $y0 [expr {$x1 + 3 * 48}] $y1
 
 # cell inside a macro's halo
 set target [[$block findInst u_mixed_buffer.u_sram_b1_m0.u_macro] getBBox]
