@@ -67,6 +67,14 @@ $(BUILD)/final/fno_tile.png: $(BUILD)/final/fno_tile.def flow/picture.tcl
 	DEF=$(BUILD)/final/fno_tile.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 
+.PHONY: readme-picture
+readme-picture: $(BUILD)/final/fno_tile_units.png
+
+$(BUILD)/final/fno_tile_units.png: $(BUILD)/final/fno_tile.def flow/unit_picture.py
+	klayout -zz -rd in_def=$(BUILD)/final/fno_tile.def -rd platform=$(PLATFORM_DIR) -rd out_png=$@ \
+	  -r flow/unit_picture.py > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; false; }
+	grep -h "^picture:" $(@D)/unit_picture.log
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, SPEF, a timing model at each corner and the constraints of each mode.
 VIEWS = $(addprefix $(BUILD)/views/fno_tile,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
