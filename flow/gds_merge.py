@@ -32,8 +32,10 @@ top = layout.top_cell()
 empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
                 if layout.cell(instance.cell_index).is_empty()})
 missing = [name for name in empty if not re.match(r"fakeram7_", name)]
+# klayout ends with status 0 on sys.exit with a message, so the message is printed first.
 if missing:
-    sys.exit(f"gds: cells without a layout: {' '.join(missing)}")
+    print(f"gds: cells without a layout: {' '.join(missing)}", flush=True)
+    sys.exit(1)
 print(f"gds: top {top.name}, {top.child_instances()} instances of {len(list(top.each_child_cell()))} cells")
 print(f"gds: without a layout, as black boxes: {' '.join(empty)}")
 
