@@ -36,8 +36,10 @@ $(BUILD)/route/fno_tile.odb $(BUILD)/route/fno_tile.def &: $(BUILD)/route/inputs
 	grep -h "^route:" $(@D)/route.log
 
 $(BUILD)/eco/fno_tile.odb $(BUILD)/eco/fno_tile.def &: $(BUILD)/eco/inputs.sha256
-	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; false; }
-	grep -h "^eco:" $(@D)/eco.log
+	BUILD=$(BUILD) THREADS=$(THREADS) ECO_MODE=func $(LAYOUT) -exit flow/eco.tcl > $(@D)/eco_func.log 2>&1 || { tail -20 $(@D)/eco_func.log; false; }
+	grep -h "^eco:" $(@D)/eco_func.log
+	BUILD=$(BUILD) THREADS=$(THREADS) ECO_MODE=shift $(LAYOUT) -exit flow/eco.tcl > $(@D)/eco_shift.log 2>&1 || { tail -20 $(@D)/eco_shift.log; false; }
+	grep -h "^eco:" $(@D)/eco_shift.log
 
 $(BUILD)/final/fno_tile.odb $(BUILD)/final/fno_tile.def &: $(BUILD)/final/inputs.sha256
 	BUILD=$(BUILD) THREADS=$(THREADS) $(LAYOUT) -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; false; }
