@@ -25,7 +25,7 @@ PLACE_INPUTS = $(BUILD)/floorplan/fno_tile.def flow/place.tcl flow/scan.tcl cons
 TIMED_COMMON = flow/timing.tcl constraints/fno_tile_func.sdc $(FLOW_COMMON)
 CTS_INPUTS = $(BUILD)/place/fno_tile.def flow/cts.tcl $(TIMED_COMMON)
 ROUTE_INPUTS = $(BUILD)/cts/fno_tile.def flow/route.tcl $(TIMED_COMMON)
-ECO_INPUTS = $(BUILD)/route/fno_tile.def flow/eco.tcl $(TIMED_COMMON)
+ECO_INPUTS = $(BUILD)/route/fno_tile.def flow/eco.tcl constraints/fno_tile_shift.sdc $(TIMED_COMMON)
 FINAL_INPUTS = $(BUILD)/eco/fno_tile.def flow/finish.tcl $(FLOW_COMMON)
 
 define stamp

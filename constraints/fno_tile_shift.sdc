@@ -1,5 +1,5 @@
 # CLOCKS
-# The tester runs both clock ports at the scan shift rate.
+# The tester runs both clock ports at the scan shift rate, from one timing set.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
@@ -44,15 +44,11 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # CROSSINGS
-# The two clocks come from separate tester pins. The functional crossings go through two-flop
-# synchronizers or are qualified held data, and the chains cross from apb_pclk to clk only behind
-# a lockup latch that launches half a cycle late. Each crossing is bounded to one shift period
-# and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk] 10000
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# The same bound for the bits that go back to the APB side.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk] 10000
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# The tester drives clk and apb_pclk from one timing set, with their rising edges together, so the
+# two clocks are synchronous here and every path between them is timed for setup and hold: the
+# chains' crossings from apb_pclk to clk through the lockup latches, and the synchronizers and held
+# settings, which keep capturing while the chains shift. The apb_pclk tree is delayed to about
+# 50 ps ahead of the clk tree, and the crossings from apb_pclk to clk carry the hold delay.
 
 # ASYNCHRONOUS INPUTS
 # Both resets assert asynchronously and gate the port handshakes directly. Each path is bounded to

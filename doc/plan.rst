@@ -309,9 +309,36 @@ Test
 Full scan in 16 chains within 10% of each other, stitched by location after
 global placement. ``scan_en`` selects shift. ``test_mode`` bypasses the reset
 synchronizers, so the tester owns both resets, and holds the clock gates
-open. In the ``shift`` mode both clocks run at 10 ns. A chain that passes from
-APB flip-flops to core flip-flops gets a lockup latch, and no chain ends on a
-synchronizer's first stage. The SRAMs are not scanned.
+open. A chain that passes from APB flip-flops to core flip-flops gets a
+lockup latch, and no chain ends on a synchronizer's first stage. The SRAMs
+are not scanned.
+
+In the ``shift`` mode the tester drives ``clk`` and ``apb_pclk`` from one
+timing set at 10 ns, with their rising edges together at the pins, so the
+two clocks are synchronous and every path between them is timed for setup
+and hold. That covers the chains' crossings through the lockup latches and
+the functional crossings, whose synchronizers and held settings keep
+capturing while the chains shift.
+
+- The ``apb_pclk`` tree gets delay buffers at its root, so its registers
+  are clocked about 55 ps ahead of the ``clk`` registers at FF (settings:
+  ``apb_lead_fast``). Without them they were 165 ps ahead, and the paths
+  from ``apb_pclk`` to ``clk`` missed hold by up to 152 ps.
+- The lead is set so that no scan input needs hold delay. The scan inputs
+  are budgeted against ``clk``, and a chain that starts at an APB flip-flop
+  takes its input there. In the functional mode such an input has the
+  286 ps port budget and then one core period to its flip-flop, and hold
+  buffers for an APB clock later than the ``clk`` registers broke it by
+  269 ps at SS.
+- The remaining hold misses, on the paths from ``apb_pclk`` to ``clk``, are
+  repaired by a second pass of the ECO stage with the ``shift``
+  constraints. It puts delay buffers at the output of each launching APB
+  flip-flop. The resizer's own hold repair put them at the ``clk``
+  flip-flops' D pins, which also take the core reset, and the functional
+  mode lost 60 ps of setup at SS. At the APB side the delay reaches only
+  paths that have a core period or an APB period in the functional mode.
+  Hold within one clock times the same in both modes, and the first,
+  functional pass repairs it.
 
 RTL freeze
 ----------

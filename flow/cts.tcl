@@ -113,6 +113,65 @@ while 1 {
 puts [format "cts: SRAM lead %.1f ps at the fast corner; delay buffers ahead of the register tree {%s}, ahead of the SRAM branch {%s}" \
   $lead [join $register_delays] [join $sram_delays]]
 
+# APB CLOCK
+# In shift mode the tester drives clk and apb_pclk from one timing set, so the crossings between
+# them, the lockup latches included, are timed as synchronous paths. Delay buffers in front of the
+# apb_pclk tree bring its registers' mean arrival to the lead of the settings ahead of the clk
+# registers at the fast corner. The functional mode keeps the clocks asynchronous and does not see
+# this latency.
+set apb_port [$block findBTerm apb_pclk]
+set apb_net [$apb_port getNet]
+set apb_root [lmap iterm [$apb_net getITerms] {$iterm getInst}]
+if {[llength $apb_root] != 1} {
+  error "cts: the apb_pclk port drives [llength $apb_root] cells after its tree, not its root alone"
+}
+set apb_front [lindex $apb_root 0]
+set apb_box [$apb_port getBBox]
+set apb_location [list [expr {double([$apb_box xMax]) / $dbu + $core_margin}] \
+  [expr {double([$apb_box yMin] + [$apb_box yMax]) / 2 / $dbu}]]
+set register_mean [lindex [dict get [register_clock fast] fast] 0]
+proc apb_gap {} {
+  global register_mean apb_lead_fast
+  expr {$register_mean - [apb_clock_mean fast] - $apb_lead_fast}
+}
+set gap [apb_gap]
+puts [format "cts: apb_pclk registers %.1f ps before the clk registers at the fast corner from the trees alone" \
+  [expr {$gap + $apb_lead_fast}]]
+set apb_delays {}
+set count 0
+while {$gap > 0} {
+  set buffer [insert_buffer -buffer_cell [lindex $clock_delay_cells end] \
+    -load_pins [list [get_pins [$apb_front getName]/A]] -location $apb_location \
+    -buffer_name apb_clock_delay -net_name apb_clock_delay_net]
+  set best_cell ""
+  set best_gap $gap
+  foreach cell [lreverse $clock_delay_cells] {
+    [$block findInst [get_full_name $buffer]] swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set trial [apb_gap]
+    if {abs($trial) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $trial
+    }
+  }
+  if {$best_cell eq ""} {
+    remove_buffers [list $buffer]
+    estimate_parasitics -placement
+    break
+  }
+  [$block findInst [get_full_name $buffer]] swapMaster [$db findMaster $best_cell]
+  estimate_parasitics -placement
+  lappend apb_delays $best_cell
+  set apb_front [$block findInst [get_full_name $buffer]]
+  set gap $best_gap
+  incr count
+  if {$count > 40} {
+    error "cts: apb_pclk still [format %.1f $gap] ps early after 40 delay buffers"
+  }
+}
+puts [format "cts: apb_pclk registers %.1f ps before the clk registers at the fast corner, after %d delay buffers {%s}" \
+  [expr {$gap + $apb_lead_fast}] [llength $apb_delays] [join $apb_delays]]
+
 # The repairs below must not resize, move or take out the SRAM branch and the delay buffers.
 set kept {}
 set nets [list $sram_clock]
@@ -127,10 +186,10 @@ while {[llength $nets]} {
     }
   }
 }
-foreach root [list $sram_root $register_root] {
+foreach {root port_net} [list $sram_root $clock_net $register_root $clock_net [lindex $apb_root 0] $apb_net] {
   lappend kept $root
   set net [[$root findITerm A] getNet]
-  while {$net ne $clock_net} {
+  while {$net ne $port_net} {
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
     lappend kept $driver
     set net [[$driver findITerm A] getNet]

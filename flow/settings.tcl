@@ -71,6 +71,12 @@ set sram_lead_fast 55
 # Delay cells for the lead, by rising delay in front of a tree's root.
 set clock_delay_cells {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set hold_margin 10
+# In shift mode the apb_pclk registers take their clock this far ahead of the clk registers at the
+# fast corner. The scan inputs are budgeted against clk, so a chain that starts at an APB flip-flop
+# meets hold there without delay cells, which its one-period functional budget could not carry. The
+# hold delay of the crossings then goes on the paths from apb_pclk to clk, which have a whole core
+# period in the functional mode. The lead came out about 7 ps shorter once routed.
+set apb_lead_fast 55
 
 # ROUTING
 # Global routing leaves a quarter of each layer's tracks to the detailed router, but less on M2 and
@@ -86,6 +92,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # corner, and its output slew stays under 250 ps there. A buffer that ended at 326 ps against the
 # libraries' 320 ps limit in sign-off had read under the limit in the flow's own extraction.
 set slvt_target 22.0
+# Shift-mode hold across the clocks is met with this buffer at the APB flip-flops' outputs.
+set crossing_delay_cell BUFx2_ASAP7_75t_R
 set vt_recovery_margin 15
 set vt_recovery_slew 250
 

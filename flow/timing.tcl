@@ -20,10 +20,10 @@ proc read_corner_libraries {} {
 
 # CLOCK ARRIVALS
 # Arrivals are taken midway between early and late, as the port budgets take them.
-proc pin_arrival {pin corner} {
+proc pin_arrival {pin corner {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2.0}
 }
@@ -52,6 +52,23 @@ proc register_clock_pins {} {
     }
   }
   return $pins
+}
+
+# The register clock pins of apb_pclk, without clock gates.
+proc apb_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -rise_clock apb_pclk -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_clock_gate]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Mean arrival of apb_pclk at its registers, at one corner.
+proc apb_clock_mean {corner} {
+  set times [lmap pin [apb_clock_pins] {pin_arrival $pin $corner apb_pclk}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
 # {corner {mean earliest latest}} of the register clock, at every corner or the ones named.
