@@ -1,4 +1,6 @@
-.PHONY: loop-report loop-report-slow loop-report-fast slvt-share clock-report clock-report-slow \
+.PHONY: loop-report loop-report-slow loop-report-fast path-report path-report-slow-func \
+  path-report-fast-func path-report-slow-shift path-report-fast-shift test-path-report \
+  slvt-share clock-report clock-report-slow \
   clock-report-typical clock-report-fast scan-flush xcheck xcheck-stopped xcheck-clocked test-checks \
   test-loop-report test-slvt-share test-clock-report test-scan-flush test-xcheck test-views
 
@@ -24,7 +26,9 @@ XCHECK_SEED ?= 1
 verdict = status=$$?; grep -h "$(1)" $(2) || tail -5 $(2); exit $$status
 
 # ACCUMULATE LOOP
+# The test plants one slow path in each group that the report must name: add, broadcast, stall.
 LOOP_TOOL = $(if $(filter %.def,$(LOOP_NETLIST)),openroad,sta)
+LOOP_FAULTS = add broadcast stall
 
 loop-report: loop-report-slow loop-report-fast
 
@@ -33,6 +37,29 @@ loop-report-slow loop-report-fast: loop-report-%: $(LOOP_NETLIST)
 	NETLIST=$(LOOP_NETLIST) SPEF=$(LOOP_SPEF) CORNER=$* REPORT=$(CHECKS)/loop_$*.rpt \
 	  $(LOOP_TOOL) -no_init -exit scripts/loop_report.tcl > $(CHECKS)/loop_$*.log 2>&1; \
 	  $(call verdict,^loop report:,$(CHECKS)/loop_$*.log)
+
+# PATH REPORT
+# The worst paths of each group at both corners and in both modes. The report is informational,
+# so only an empty group or a design that can't be read fails it.
+PATH_NETLIST ?= $(LOOP_NETLIST)
+PATH_SPEF ?= $(call layout_spef,$(PATH_NETLIST))
+PATH_TOOL = $(if $(filter %.def,$(PATH_NETLIST)),openroad,sta)
+PATH_RUNS = slow-func fast-func slow-shift fast-shift
+
+path-report: $(PATH_RUNS:%=path-report-%)
+
+$(PATH_RUNS:%=path-report-%): path-report-%: $(PATH_NETLIST)
+	@mkdir -p $(CHECKS)
+	NETLIST=$(PATH_NETLIST) SPEF=$(PATH_SPEF) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) \
+	  REPORT=$(CHECKS)/path_$*.rpt $(PATH_TOOL) -no_init -exit scripts/path_report.tcl > $(CHECKS)/path_$*.log 2>&1; \
+	  $(call verdict,^path report:,$(CHECKS)/path_$*.log)
+
+# The synthesized netlist has no scan chains yet, so the report must fail on its empty scan group.
+test-path-report: $(BUILD)/synth/fno_tile.v
+	@mkdir -p $(BAD)
+	! NETLIST=$< CORNER=slow MODE=func REPORT=$(BAD)/path_unscanned.rpt \
+	  sta -no_init -exit scripts/path_report.tcl > $(BAD)/path_unscanned.log 2>&1
+	grep -h "^path report: FAIL setup slow func, no path in scan ports$$" $(BAD)/path_unscanned.log
 
 # SLVT SHARE
 slvt-share: $(SLVT_DESIGN)
@@ -107,15 +134,19 @@ xcheck-stopped xcheck-clocked: xcheck-%: $(XCHECK_VERILOG) $(CELL_MODELS)
 # Each check must fail on a copy of its input with one planted fault, and name the fault.
 BAD = $(CHECKS)/bad
 
-test-checks: test-loop-report test-slvt-share test-clock-report test-scan-flush test-xcheck
+test-checks: test-loop-report test-path-report test-slvt-share test-clock-report test-scan-flush test-xcheck
 
 test-loop-report: $(BUILD)/synth/fno_tile.v
 	@mkdir -p $(BAD)
-	NETLIST=$< BAD_NETLIST=$(BAD)/slow_loop.v sta -no_init -exit tests/loop/make_slow_loop.tcl \
-	  > $(BAD)/slow_loop.log 2>&1 || { tail -5 $(BAD)/slow_loop.log; false; }
-	! NETLIST=$(BAD)/slow_loop.v CORNER=slow REPORT=$(BAD)/loop_slow.rpt \
-	  sta -no_init -exit scripts/loop_report.tcl > $(BAD)/loop_slow.log 2>&1
-	grep -h "^loop report: FAIL .* below zero slack" $(BAD)/loop_slow.log
+	for fault in $(LOOP_FAULTS); do \
+	  NETLIST=$< FAULT=$$fault BAD_NETLIST=$(BAD)/slow_$$fault.v sta -no_init -exit tests/loop/make_slow_loop.tcl \
+	    > $(BAD)/slow_$$fault.log 2>&1 || { tail -5 $(BAD)/slow_$$fault.log; exit 1; }; \
+	  if NETLIST=$(BAD)/slow_$$fault.v CORNER=slow REPORT=$(BAD)/loop_$$fault.rpt \
+	    sta -no_init -exit scripts/loop_report.tcl > $(BAD)/loop_$$fault.log 2>&1; then \
+	    echo "loop report passed with a slow $$fault path"; exit 1; \
+	  fi; \
+	  grep -h "^loop report: FAIL .* below zero slack in $$fault[,;]" $(BAD)/loop_$$fault.log || exit 1; \
+	done
 
 test-slvt-share: $(SLVT_DESIGN)
 	@mkdir -p $(BAD)

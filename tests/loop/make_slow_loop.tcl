@@ -11,19 +11,43 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_128x64} {
 read_verilog $::env(NETLIST)
 link_design fno_tile
 
-# SLOW LOOP
-# Forty buffers go in front of the D pin of the top accumulator bit of lane 0, which puts about
-# a nanosecond more into that loop at the slow corner.
-set register ""
-foreach cell [all_registers -cells] {
-  if {[regexp {^gen_lane\[0\]\.u_mix_lane\.acc_re\[31\]} [get_full_name $cell]]} {
-    set register $cell
+# SLOW PIN
+# One pin of each loop group: the top accumulator bit of lane 0 (add, and control through the
+# same D pin), a product register of lane 3 (broadcast) and the weight clock gate of lane 5 (stall).
+switch $::env(FAULT) {
+  add {
+    set cell_pattern {^gen_lane\[0\]\.u_mix_lane\.acc_re\[31\]}
+    set pin_name D
+  }
+  broadcast {
+    set cell_pattern {^gen_lane\[3\]\.u_mix_lane\.high_rr\[15\]}
+    set pin_name D
+  }
+  stall {
+    set cell_pattern {^gen_lane\[5\]\.u_mix_lane\.u_gate_weight\.}
+    set pin_name ENA
+  }
+  default {
+    error "slow loop: FAULT is $::env(FAULT), not add, broadcast or stall"
   }
 }
-if {$register eq ""} {
-  error "slow loop: no acc_re\[31\] register in lane 0"
+
+set target ""
+foreach cell [get_cells *] {
+  if {[regexp $cell_pattern [string map {\\ {}} [get_full_name $cell]]]} {
+    set target $cell
+  }
 }
-set data [get_pins -of_objects $register -filter "lib_pin_name == D"]
+if {$target eq ""} {
+  error "slow loop: no cell matches $cell_pattern"
+}
+set data [get_pins -of_objects $target -filter "lib_pin_name == $pin_name"]
+if {[llength $data] != 1} {
+  error "slow loop: [get_full_name $target] has no pin $pin_name"
+}
+
+# SLOW PATH
+# Forty buffers in front of the pin put about a nanosecond more into its paths at the slow corner.
 set net [get_nets -of_objects $data]
 disconnect_pin $net $data
 for {set stage 0} {$stage < 40} {incr stage} {
