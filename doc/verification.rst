@@ -84,14 +84,13 @@ caught. One mutant survives:
 - ``mixed_buffer``: ``run_start`` stuck at 0 in the clear of the full flags.
   The flags are always empty when a run can start, because a run ends only
   when the last bank has been read, and a reset clears them too. No input
-  reaches the difference. This rests on that reasoning; the sign-off's proof
-  did not decide it, and no proof of our own was run. The premise is
-  asserted in simulation (see Premise assertions below): at every run start
-  both flags are empty and no bank is being set, which is exactly the
-  condition under which the mutant's next state equals the design's. It
-  held at every run start of the ten sign-off runs (178 starts) and of the
-  4- and 2-lane runs. This checks the premise on the simulated traffic only;
-  it is not a proof.
+  reaches the difference. The sign-off's proof did not decide it. The
+  premise, that at every run start both flags are empty and no bank is being
+  set, is exactly the condition under which the mutant's next state equals
+  the design's. It is asserted in simulation, where it held at every run
+  start of the ten sign-off runs (178 starts) and of the 4- and 2-lane runs,
+  and ``make premise-proof`` proves it on the RTL at 8 lanes for resets of at
+  least the minimum length (see Premise assertions below).
 
 Two survivors of the same draw on earlier commits are now caught:
 
@@ -122,6 +121,79 @@ only when the assertion stops that bench.
 - ``mixed_idle_at_start``: at ``run_start`` the mixed buffer's full flags
   are both empty and ``mixw_set`` is zero.
 
+Proof of the premise
+~~~~~~~~~~~~~~~~~~~~
+
+``make premise-proof`` proves ``mixed_idle_at_start`` on the RTL with SBY.
+It runs outside CI. The harness in ``tests/premises/formal/`` holds
+``fno_tile`` at 8 lanes and checks the premise at every step in which
+``core_rst_n`` is high. Every input is free apart from the assumptions
+below, so the proof covers any APB traffic, any register values and any
+stream timing.
+
+The model differs from the RTL in three ways, and none of them removes a
+behaviour of the design:
+
+- The SRAM macro models are black boxes, so their read data is free.
+- The outputs of the forward engine's FFT core (``core_out_re`` and
+  ``core_out_im``) are free inputs, which takes its multipliers out of the
+  model. Only data registers read them.
+- Memories are mapped to registers before the solver runs.
+
+Both clocks are kept with ``multiclock on``, so the clock-gate latches and
+the reset synchronizers act as written. ``clk`` toggles at every step of the
+proof and ``apb_pclk`` is a free input. APB edges therefore fall anywhere
+against core edges, at most once a core cycle, as the 200 MHz and 1.40 GHz
+targets imply. The environment assumes only this:
+
+- ``rst_n`` and ``apb_presetn`` are low at power-up.
+- Once asserted, each reset stays low for at least 16 ``clk`` and 6
+  ``apb_pclk`` cycles, the minimum length in :doc:`interface` (Resets).
+- ``scan_en`` and ``test_mode`` are low, as in functional mode.
+
+The proof has two tasks in ``fno_tile_premise.sby``:
+
+- ``handshake`` proves with ``abc pdr`` that the core takes a start request
+  only while ``busy`` is low (``take_when_idle``). ``out_done`` is a free
+  input in this task, so the lemma holds whatever the datapath does.
+- ``induction`` proves the premise with ``smtbmc z3`` by k-induction at a
+  depth of 3 steps. The lemma is assumed there, and 63 helper invariants are
+  asserted and proved together with the premise. Ghost counters, cleared
+  like the design on reset and on ``run_start``, count in each run the
+  mixer's results and writes, the banks set and cleared, the columns
+  fetched, the transforms started and finished, the planes through the
+  corner turn, the row pairs written and released, and the beats issued. A
+  ghost sample index beside the inverse FFT core's 48 valid and first
+  registers ties that chain to the transform tags. Each invariant equates
+  one count with the next plus the items held between them. The final beat
+  of a run then implies that every plane was fetched, both flags are clear
+  and the mixer has stopped. ``busy`` low implies that state, and the lemma
+  carries it to every run start.
+
+``make test-premise-proof`` runs ``planted``, which asserts that a run start
+finds a bank full. It must fail, and it fails at the first run start the
+engine reaches (53 and 86 steps after power-up in two runs). This also
+shows that the environment lets a run start. ``abc pdr`` on the premise
+alone, without helper invariants or the FFT cut (task ``pdr``), stopped
+undecided at its 40-minute limit.
+
+==========  ===========  ==========================  ========
+Task        Engine       Result                      Run time
+==========  ===========  ==========================  ========
+handshake   abc pdr      PASS                        5 s
+induction   smtbmc z3    PASS                        8 min
+planted     abc pdr      FAIL, as meant              17-32 s
+pdr         abc pdr      undecided, frame 486        40 min
+==========  ===========  ==========================  ========
+
+The proof rests on the minimum reset length. With either length assumption
+removed, ``abc pdr`` finds counterexamples to the lemma within 26 to 76
+steps, in which reset pulses shorter than the minimum let the core take a
+start request while ``busy`` is high. They were found on the handshake
+model, where ``out_done`` is free, and were not followed into the full
+design, so whether the premise itself fails under such resets is open. The
+proof covers 8 lanes only, and the 4- and 2-lane builds are not proved.
+
 Known weaknesses
 ----------------
 
@@ -134,3 +206,10 @@ Known weaknesses
   start state chosen on the command line.
 - The 4- and 2-lane runs are not part of the sign-off's bench, coverage or
   mutant checks, because the sign-off reads the RTL at its default lane count.
+- The premise proof's model lets ``BATCHES`` be written to 0 after a start
+  is accepted on the APB side and before the core takes it, a window of a
+  few APB cycles. Its invariants show that such a run never sends its last
+  beat, so ``busy`` would stay high until a core reset. :doc:`interface`
+  does not forbid that write, and the tile does not guard against it. No
+  bench run or trace of the full design has shown it at the real clock
+  ratio.

@@ -103,3 +103,34 @@ test-premises: $(PREMISE_BUILD)/bad/bench
 	  && ! grep -q "planted fault not seen" $(PREMISE_BUILD)/bad.log; then \
 	  echo "test-premises: planted fault caught"; else echo "test-premises: planted fault NOT caught"; \
 	  cat $(PREMISE_BUILD)/bad.log; exit 1; fi
+
+# PREMISE PROOF
+# Outside CI. The handshake lemma is proved by PDR, then the premise by k-induction on the helper
+# invariants, which assume that lemma. The induction takes about ten minutes.
+PREMISE_PROOF = tests/premises/formal/fno_tile_premise.sby
+PREMISE_PROOF_BUILD = build/premise-proof
+PREMISE_PROOF_TASKS = handshake induction
+
+.PHONY: premise-proof test-premise-proof
+
+# sby takes the paths of its [files] section from the folder it runs in, so it runs beside the file.
+premise-proof:
+	@mkdir -p $(PREMISE_PROOF_BUILD)
+	@for task in $(PREMISE_PROOF_TASKS); do \
+	  log=$(PREMISE_PROOF_BUILD)/$$task.log; \
+	  (cd $(dir $(PREMISE_PROOF)) && sby -f -d $(abspath $(PREMISE_PROOF_BUILD))/$$task $(notdir $(PREMISE_PROOF)) $$task) \
+	    > $$log 2>&1; status=$$?; \
+	  grep "summary:\|DONE" $$log; \
+	  if test $$status -ne 0 || ! grep -q "DONE (PASS, rc=0)" $$log; then \
+	    echo "premise-proof: $$task not proved (see $$log)"; exit 1; fi; \
+	done; echo "premise-proof: PASS"
+
+# The planted task asserts that a run start finds a bank full, which the design violates.
+test-premise-proof:
+	@mkdir -p $(PREMISE_PROOF_BUILD)
+	@log=$(PREMISE_PROOF_BUILD)/planted.log; \
+	(cd $(dir $(PREMISE_PROOF)) && sby -f -d $(abspath $(PREMISE_PROOF_BUILD))/planted $(notdir $(PREMISE_PROOF)) planted) \
+	  > $$log 2>&1; status=$$?; \
+	grep "summary:\|DONE" $$log; \
+	if test $$status -eq 2 && grep -q "DONE (FAIL, rc=2)" $$log && grep -q "failed assertion .*mixed_idle_planted" $$log; then \
+	  echo "test-premise-proof: planted fault caught"; else echo "test-premise-proof: planted fault NOT caught"; exit 1; fi
