@@ -48,7 +48,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # two clocks are synchronous here and every path between them is timed for setup and hold: the
 # chains' crossings from apb_pclk to clk through the lockup latches, and the synchronizers and held
 # settings, which keep capturing while the chains shift. The apb_pclk tree is delayed to about
-# 50 ps ahead of the clk tree, and the crossings from apb_pclk to clk carry the hold delay.
+# 55 ps ahead of the clk tree, and the crossings from apb_pclk to clk carry the hold delay.
 
 # ASYNCHRONOUS INPUTS
 # Both resets assert asynchronously and gate the port handshakes directly. Each path is bounded to

@@ -190,6 +190,18 @@ APB ports                   2.5 ns outside in a 5 ns period, so every APB path s
 into the SRAMs              693 - 80 ps lead - 55 ps macro setup = 558 ps
 ==========================  ==========================================================
 
+The scan ports carry no functional data. In the functional mode
+``scan_en`` is 0, and the scan inputs of the flip-flops that ``scan_in``
+reaches are not selected. The specification budgets the streams and the APB
+ports only, and its rule for every other port, 40% of the period outside,
+gives ``scan_in`` and ``scan_out`` 286 ps of the core period in the
+functional mode as well. That is tighter than a scan port needs, since its
+timing matters only in the ``shift`` mode, at 10 ns. We keep it because the
+rule covers every port, and it is met. It is the block's worst setup path
+(``scan_in[3]`` to the head of a chain in the APB registers, run 011 in
+``runs/``), and it is why a chain head in the APB registers takes no hold
+delay (see Test).
+
 The SRAM clock pins are taken off the tree builder and hung on a branch that
 arrives at least 45 ps ahead of the register clock at the fast corner, which
 is about 80 ps at the slow one. The lead is built from buffer delay and
@@ -232,10 +244,10 @@ die, the core, the strip edges and every pin now stand in committed files,
 follow the netlist. The frozen netlist has 10,988 um2 of cells, so the core
 at 63% is
 
-.. math:: \frac{10{,}988 + 25{,}193}{0.63} = 57{,}431 \text{ um}^2.
+.. math:: \frac{10{,}988 + 25{,}193}{0.63} = 57{,}430 \text{ um}^2.
 
 - The core margin is 2.16 um (eight rows) on every side. Core width w and
-  height h solve w h = 57,431 um2 and w + 4.32 = 1.4 (h + 4.32). Rounded to
+  height h solve w h = 57,430 um2 and w + 4.32 = 1.4 (h + 4.32). Rounded to
   748 rows and 5,266 sites, the core is 284.364 x 201.960 um and the die
   288.684 x 206.280 um.
 - Each 2 x 2 block takes 67.948 um of the core width, with room for its
@@ -339,6 +351,12 @@ capturing while the chains shift.
   paths that have a core period or an APB period in the functional mode.
   Hold within one clock times the same in both modes, and the first,
   functional pass repairs it.
+- These crossings are repaired to 40 ps of hold (``shift_hold_margin``),
+  not the 10 ps of the other paths, because the margin is the skew that the
+  tester and the chip may leave between the two clock pins. ``apb_pclk``
+  may reach the pins up to 40 ps before ``clk``. In the other direction the
+  limit is the hold slack of the scan inputs at the APB chain heads, 13 ps
+  at FF in the flow's timing (run 011 in ``runs/``).
 
 RTL freeze
 ----------

@@ -141,19 +141,23 @@ if {$mode eq "func"} {
 # cost the functional mode 60 ps of setup at SS. At the APB side the delay only reaches paths that
 # have a core period (to clk) or an APB period in the functional mode. Each round gives every
 # launching flip-flop still short of the margin one more delay buffer at its output.
+# Paths launched by a port or by clk keep the ordinary margin, and the pass stops if one misses it.
 proc crossing_shortfall {} {
-  global hold_margin
+  global hold_margin shift_hold_margin
   set shortfall {}
   foreach scene {fast slow} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $shift_hold_margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set start [get_property $path startpoint]
       set clock [get_property $path startpoint_clock]
       if {[$start is_top_level_port] || $clock eq "" || [get_full_name $clock] ne "apb_pclk"} {
+        if {[get_property $path slack] >= $hold_margin} {
+          continue
+        }
         error "eco: shift hold miss from [get_full_name $start] to [get_full_name [get_property $path endpoint]], not launched by an apb_pclk flip-flop"
       }
       set inst [get_full_name [$start instance]]
-      set missing [expr {$hold_margin - [get_property $path slack]}]
+      set missing [expr {$shift_hold_margin - [get_property $path slack]}]
       if {![dict exists $shortfall $inst] || [dict get $shortfall $inst] < $missing} {
         dict set shortfall $inst $missing
       }
@@ -194,6 +198,11 @@ proc add_crossing_delay {} {
 
 set setup_slack [worst_slack -max -scene slow]
 set hold_slack [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
+# The shift pass repairs the crossings up to their own margin, which is the skew that the two clock
+# pins may have.
+if {$mode eq "shift"} {
+  set hold_slack [expr {$hold_slack - $shift_hold_margin}]
+}
 
 # TEST INPUT TREES
 # Held constant by case analysis, the scan_en and test_mode trees have no slew in timing, so

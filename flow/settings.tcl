@@ -92,8 +92,12 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # corner, and its output slew stays under 250 ps there. A buffer that ended at 326 ps against the
 # libraries' 320 ps limit in sign-off had read under the limit in the flow's own extraction.
 set slvt_target 22.0
-# Shift-mode hold across the clocks is met with this buffer at the APB flip-flops' outputs.
+# Shift-mode hold across the clocks is met with this buffer at the APB flip-flops' outputs, to a
+# margin that lets apb_pclk reach the tile's pin up to 40 ps before clk. The tester's two clock
+# channels and the chip's two trees must keep within that, so the margin is wide, and the paths
+# have a core period in the functional mode to take the delay.
 set crossing_delay_cell BUFx2_ASAP7_75t_R
+set shift_hold_margin 40
 set vt_recovery_margin 15
 set vt_recovery_slew 250
 
