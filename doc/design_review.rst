@@ -128,3 +128,91 @@ the commit named in the README.
      - ``ctrl_tb`` (a synchronizer delayed by one cycle); bench run
        ``reset_core``
      - passes (``ctrl_tb``, bench ``reset_core``)
+
+Shift clocking and frozen outline
+---------------------------------
+
+The change that times scan shift with both clocks synchronous and freezes
+the outline and the pins was reviewed in the same way, from the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-12
+     - Shift hold across the clocks depends on the skew between the two
+       clock pins. With the crossings repaired to about 0 ps, ``apb_pclk``
+       reaching the pin a few ps before ``clk`` breaks them, and a tester's
+       channels or the chip's two trees cannot promise that.
+     - high
+     - The crossings launched by ``apb_pclk`` are repaired to 40 ps of hold,
+       and the window is stated for the tester and the chip: ``apb_pclk``
+       up to 40 ps before ``clk``, and up to the scan inputs' hold slack
+       after it. A shared test clock through a clock mux was not taken,
+       since it changes the RTL after freeze.
+     - ECO shift pass; sign-off slack in mode ``shift``; run 011
+     - passes (run 011)
+   * - DR-13
+     - The repaired paths carry no shift data: the synchronizers and held
+       settings capture nothing that the chains use, so the root delay and
+       the delay buffers cost area for a check that a written exception
+       could take.
+     - medium
+     - None. A hold exception on those D pins in shift mode would need its
+       own proof, while the delay costs nothing in the functional mode,
+       where these paths have a core period or an APB period. The chip must
+       balance its APB clock to the block's later insertion, as the port
+       budgets already require.
+     - sign-off slack in both modes; run 011
+     - passes (run 011)
+   * - DR-14
+     - The scan-input hold arcs exist only with ``scan_en`` at 1, so the
+       functional pass never repairs them, and a hop onto a later branch of
+       a clock gate misses hold in shift mode unseen.
+     - medium
+     - None needed. The kit's scan flip-flops check hold at their scan
+       input whatever ``scan_en`` is, so the functional pass times and
+       repairs those paths (``make path-report`` counts them among the
+       ``clk`` registers). The sign-off times the gated branches in shift
+       mode too.
+     - sign-off hold in mode ``shift``; ``make path-report``
+     - passes (run 011)
+   * - DR-15
+     - The frozen strips keep the lane cells counted with the west strip.
+       The east strip holds its cells at about 62% before repair and 72%
+       after, above the plan's 70% fill, and the ``wgt_*`` and ``res_*``
+       pins stand about 14 um east of where the corrected strips would put
+       them. All 16 tiles share the pins, so a later fix is a chip pin
+       change.
+     - medium
+     - None. Run 009 and run 011 routed with no marker and signed off on
+       these strips, so we keep them rather than move the pins. The
+       plan's Frozen outline section gives both sets of widths.
+     - runs 009 and 011
+     - open as a known weakness
+   * - DR-16
+     - A netlist change has no path through the frozen files: a new port
+       has no row, and the floorplan accepts up to 56% more cell area
+       without a word.
+     - medium
+     - The floorplan stage stops on a port without a row and a row without
+       a port, and prints the starting utilization; it stops above 73.8%.
+       A bound at 63% would stop any later netlist, which the frozen outline
+       is there to take.
+     - floorplan stage; ``make test-floorplan`` (pin table rule)
+     - passes
+   * - DR-17
+     - The figures disagree: the shift constraints give the ``apb_pclk``
+       lead as about 50 ps and the plan 55 ps; the core area is 57,431 um2
+       in one place and 57,430 um2 in another.
+     - low
+     - Both corrected to 55 ps and 57,430 um2.
+     - review of the documents
+     - corrected
