@@ -5,7 +5,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final views check-floorplan test-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final views handoff signoff check-floorplan test-floorplan FORCE
 
 synth: $(BUILD)/synth/fno_tile.v
 floorplan: $(BUILD)/floorplan/fno_tile.odb
@@ -89,6 +89,45 @@ $(BUILD)/views/fno_tile.gds: $(BUILD)/final/fno_tile.gds
 $(BUILD)/views/model.sdc: constraints/fno_tile_func.sdc
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
+
+# HAND-OFF
+# The views, the loop report at both corners and a manifest of their checksums and commit.
+HANDOFF = $(BUILD)/handoff
+
+handoff: views loop-report
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(VIEWS) $(HANDOFF)/
+	cp $(BUILD)/checks/loop_slow.rpt $(HANDOFF)/fno_tile_loop_slow.rpt
+	cp $(BUILD)/checks/loop_fast.rpt $(HANDOFF)/fno_tile_loop_fast.rpt
+	python3 scripts/check_views.py $(HANDOFF)
+	python3 scripts/manifest.py $(HANDOFF)
+
+# SIGN-OFF
+# The layout is rebuilt to GDS, ECO passes included. The sign-off command runs beside the project's
+# own checks on that layout, and each prints one line. Any failure fails the target.
+# SIGNOFF_OPTIONS=--release applies the release bars.
+SIGNOFF_OPTIONS ?=
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+OWN_CHECKS = check-floorplan loop-report clock-report slvt-share scan-flush xcheck handoff
+
+signoff: final
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@signoff run signoff/fno_tile.toml $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff.status &
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(BUILD)/final/fno_tile.def \
+	    > $(SIGNOFF_LOGS)/$$check.log 2>&1; then echo "signoff: PASS $$check"; \
+	  else echo "signoff: FAIL $$check, see $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
+	done; \
+	while test ! -s $(SIGNOFF_LOGS)/signoff.status; do sleep 10; done; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
+	echo "signoff: $$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	test "$$(cat $(SIGNOFF_LOGS)/signoff.status)" = 0 || failed=1; \
+	test $$failed -eq 0
 
 # FLOORPLAN AND SCAN RULES
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/floorplan/fno_tile.def openroad -exit scripts/check_floorplan.tcl
