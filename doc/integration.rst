@@ -1,10 +1,17 @@
 Integration notes
 =================
 
-``fno_tile`` is handed to chip integration as a hard block. ``make views``
-writes every view under ``build/fno_tile/views/`` from the final layout and
-checks them against each other. The figures below come from run 009 in
-``runs/`` (commit ``06776f9``).
+``fno_tile`` is handed to chip integration as a hard block. ``make handoff``
+writes the views, the loop report at both corners and a manifest of their
+checksums and commit into ``build/fno_tile/handoff/``, and checks the views
+against each other. ``make signoff`` rebuilds the block from its RTL and
+signs it off. The figures below come from the layout of commit ``f1991d9``
+(run 011 in ``runs/``).
+
+Figures marked as estimates rest on the SRAM models: the macros' views are
+abstract and typical only, and their power is the specification's estimate.
+That covers the slack of every path that starts or ends at an SRAM pin, the
+SRAM clock lead, the power and the static drop.
 
 Views
 -----
@@ -20,28 +27,27 @@ File                   Content
 ``fno_tile_fast.lib``  timing model at FF
 ``fno_tile_func.sdc``  functional constraints, port budgets resolved at SS
 ``fno_tile_shift.sdc``  scan shift constraints
+``fno_tile_loop_*.rpt`` accumulate loop, broadcast and stall paths of every lane,
+                       setup at SS and hold at FF
+``MANIFEST``           checksum and content of each file, and the commit
 =====================  ==========================================================
 
 The SRAM macros (fakeram7_256x256, fakeram7_256x32, fakeram7_128x64) have
-no layout in the kit, so the chip's GDS merge must supply theirs. The
-timing models leave out path exceptions with ``-through`` or ``-to``, which
-makes them tighter than the block, and they were written from the
-functional constraints without driving cells.
-
-Pins and layers
----------------
-
-- The four streams are on the south edge on M5, in the order that
-  :doc:`plan` gives. APB, ``busy``, both clocks, both resets, the test
-  inputs and the scan ports are on the west edge on M4.
-- Signal routing inside the block uses M2 to M7. M8 carries only the supply
-  pins, and M9 is free for the chip.
+no layout in the kit. They stand in the GDS as empty cells of their own
+name, so the chip's GDS merge must supply theirs, and the sign-off's DRC and
+LVS took them as their LEF pins. The timing models leave out path exceptions
+with ``-through`` or ``-to``, which makes them tighter than the block, and
+they were written from the functional constraints without driving cells,
+each corner in a session of its own. Every port is registered beside its
+pins, so no arc of the models passes through an SRAM.
 
 Pins
 ----
 
 Every signal pin has a fixed place, shared by all 16 tiles, so that the
-stream router abuts the same pins in each. The table gives each pin's edge,
+stream router abuts the same pins in each. The streams run west to east in
+the order that :doc:`plan` gives. Signal routing inside the block uses M2
+to M7. M8 carries only the supply pins, and M9 is free for the chip. The table gives each pin's edge,
 layer and centre in um from the die's origin. The streams are on the south
 edge on M5 and every other signal pin is on the west edge on M4, each a
 0.024 x 0.084 um rectangle that touches the die edge with its short side.
@@ -63,39 +69,82 @@ y = 10.96 + 10k um (centres, from the die's origin), so each rail has one
 every 10 um. We assumed chip M9 straps crossing them every 40 um for each
 rail, VDD at x = 20 + 40k um and VSS at x = 40 + 40k um, and fed the drop
 analysis only at those crossings. With them the static drop is 1.78% on
-VDD and 2.29% on VSS at 140.7 mW, of which 100.1 mW is macro power from
-the macros' Liberty and the specification's estimates. The chip's own drop
-adds to these, so a chip grid with other crossing points must be checked
-again.
+VDD and 2.29% on VSS at 140.5 mW, both estimates, since the macro power
+comes from the macros' Liberty and the specification's figures (3.5 mW a
+256x256 macro, 1.2 mW a smaller one). The limit of 3% a rail is the block's
+share; the chip's own drop adds to it, so a chip grid with other crossing
+points must be checked again.
 
 Clocks and timing
 -----------------
 
-- ``clk`` runs at 714 ps, ``apb_pclk`` at 5 ns, asynchronous to each other.
-  Both enter on the west edge. The register tree's insertion delay is
-  343 ps at SS and 206 ps at FF, with 20 ps of skew, and the SRAMs' clock
-  leads the registers by 55 ps at FF.
+- ``clk`` runs at 714 ps and ``apb_pclk`` at 5 ns, asynchronous to each
+  other in the functional mode. Both enter on the west edge. The register
+  tree's insertion delay is 343.9 ps at SS and 206.3 ps at FF, with 19.3 ps
+  and 16.2 ps of skew (``make clock-report``, run 011). The SRAMs' clock
+  leads the registers by 55.8 ps at FF and 102.5 ps at SS (estimates).
+- The ``apb_pclk`` tree has delay buffers in front of its root, for the
+  ``shift`` mode. With the sign-off's parasitics its registers are clocked
+  53 ps ahead of the ``clk`` registers' mean at FF and 80 ps ahead at SS.
 - The stream ports have 286 ps of the core period outside the block, and
   the APB ports 2.5 ns of the APB period, both measured from the mean clock
-  arrival at the block's port registers. The budgets hold when the top's
+  arrival at the block's port registers. The budgets hold when the chip's
   registers on these paths are clocked together with the block's, so the
-  top's tree has to be balanced to the block's insertion delay.
-- Setup slack inside the block is +10.9 ps at SS and hold slack +7.2 ps at
-  FF after sign-off, both modes. The hold margin is small, so flat timing at
-  the top with the block's SPEF should confirm it.
+  chip's trees have to be balanced to the block's insertion delay, each
+  clock to its own. Every other port, the scan ports included, has 40% of
+  its clock's period outside.
+- Setup slack inside the block is +8.9 ps at SS and hold slack +7.9 ps at
+  FF after sign-off, in both modes. Paths that touch an SRAM pin have at
+  least +29.2 ps of setup and +29.7 ps of hold (estimates, ``make
+  path-report``). The hold margin is small, so flat timing at the chip level
+  with the block's SPEF should confirm it.
 
-Resets and test
----------------
+Resets
+------
 
 - Each reset asserts asynchronously and releases through a two-stage
-  synchronizer; :doc:`interface` gives the minimum lengths.
+  synchronizer. ``rst_n`` clears the core and ``apb_presetn`` the APB
+  registers; :doc:`interface` gives what each does alone.
+- ``rst_n`` must stay low for at least 6 ``apb_pclk`` and 16 ``clk``
+  cycles, and so must ``apb_presetn``. Both clocks must run during a reset
+  that is to clear a start in flight. The stream ports' ready and valid
+  outputs and ``apb_pready`` are gated low by the reset of their domain as
+  soon as it asserts, even with the clock stopped.
+
+Scan
+----
+
 - ``scan_en`` shifts 16 chains of 982 to 983 flip-flops from
-  ``scan_in[15:0]`` to ``scan_out[15:0]``. ``test_mode`` takes both resets
-  straight from their pins and opens every clock gate. Shift is timed at
-  10 ns on both clocks. Each chain starts with its ``apb_pclk`` flip-flops,
-  followed by a lockup latch where it passes to ``clk``. The chains invert
-  at every stage, because the kit's scan flip-flop has only an inverted
-  output. The scan shift simulation (``make scan-flush``) traces each chain
-  in the layout and flushes it.
-- The kit has no antenna rules, so nets that cross the block's edge have
-  not been checked for antennas.
+  ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains invert at every
+  stage, because the kit's scan flip-flop has only an inverted output.
+  Chains 3 and 4 start with the ``apb_pclk`` flip-flops and pass to ``clk``
+  through a lockup latch each. ``make scan-flush`` traces every chain in the
+  layout and flushes it.
+- ``test_mode`` takes both resets straight from their pins and opens every
+  clock gate. The tester holds it high with ``scan_en`` during shift.
+- The tester drives ``clk`` and ``apb_pclk`` from one timing set at 10 ns,
+  with their rising edges together at the pins, and changes ``scan_in``
+  with that edge or later. The ``shift`` constraints time the two clocks as
+  synchronous, and the sign-off's worst shift-mode hold is +7.9 ps, on a
+  path within ``clk``.
+- The paths from ``apb_pclk`` to ``clk`` are repaired to 40 ps of hold, so
+  ``apb_pclk`` may reach the tile's pin up to 40 ps before ``clk``. It may
+  reach it after ``clk`` by no more than the hold slack of the scan inputs
+  at the APB chain heads, +13.4 ps at FF in the flow's timing. The tester's
+  two channels and the chip's two test clock trees must keep within that
+  window.
+
+Not checked
+-----------
+
+- Antennas: the kit has no antenna rules, so the nets that cross the
+  block's edge were not checked for antennas, and the chip must check them
+  with the nets outside.
+- The SRAMs' own layout, DRC and timing: the kit has only their abstract
+  views.
+- Dynamic drop and electromigration: the sign-off's drop analysis is
+  static, and the kit gives no current limits.
+- Timing in the chip's context: the block was timed alone, against the
+  port budgets above. Flat timing at the chip level was not run here.
+- Scan capture: only shift is timed and simulated. No capture mode is
+  constrained, and no ATPG was run.

@@ -17,4 +17,6 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 007    acef9f8  sign-off    +22.6  0      +6.2    7 tracks  0      38,571  :doc:`007_grid_and_signoff_pass` (fail: electrical)
 008    81ed8d3  sign-off    +22.6  0      +6.2    7 tracks  0      38,571  :doc:`007_grid_and_signoff_pass` (pass)
 009    06776f9  sign-off    +10.9  0      +7.2    0         0      38,749  :doc:`009_bank_channel` (pass)
+010    2fe6445  timing      +8.7   0      +7.8    1 track   0      38,649  :doc:`010_shift_timing` (pass)
+011    f1991d9  sign-off    +8.9   0      +7.9    1 track   0      38,657  :doc:`011_closure_signoff` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
