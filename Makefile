@@ -104,8 +104,8 @@ handoff: views loop-report
 	python3 scripts/manifest.py $(HANDOFF)
 
 # SIGN-OFF
-# The layout is rebuilt to GDS, ECO passes included. The sign-off command runs beside the project's
-# own checks on that layout, and each prints one line. Any failure fails the target.
+# The layout is rebuilt to GDS, ECO passes included. The sign-off command runs on it, then the
+# project's own checks, and each prints one line. Any failure fails the target.
 # SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
@@ -114,19 +114,16 @@ OWN_CHECKS = check-floorplan loop-report clock-report slvt-share scan-flush xche
 signoff: final
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@signoff run signoff/fno_tile.toml $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/signoff.status &
 	@failed=0; \
+	signoff run signoff/fno_tile.toml $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed=1; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(BUILD)/final/fno_tile.def \
 	    > $(SIGNOFF_LOGS)/$$check.log 2>&1; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check, see $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
 	done; \
-	while test ! -s $(SIGNOFF_LOGS)/signoff.status; do sleep 10; done; \
-	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
 	echo "signoff: $$verdict"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
-	test "$$(cat $(SIGNOFF_LOGS)/signoff.status)" = 0 || failed=1; \
 	test $$failed -eq 0
 
 # FLOORPLAN AND SCAN RULES
