@@ -16,21 +16,21 @@ SRAM clock lead, the power and the static drop.
 Views
 -----
 
-=====================  ==========================================================
-File                   Content
-=====================  ==========================================================
-``fno_tile.gds``       the merged layout; the SRAMs are black boxes by name
-``fno_tile.lef``       abstract, 288.684 x 206.280 um, every layer in use blocked
-``fno_tile.v``         netlist without taps, end caps, decaps and fillers
-``fno_tile.spef``      parasitics of every signal net, from the kit's rules
-``fno_tile_slow.lib``  timing model at SS (0.63 V, 100 C)
-``fno_tile_fast.lib``  timing model at FF
-``fno_tile_func.sdc``  functional constraints, port budgets resolved at SS
-``fno_tile_shift.sdc``  scan shift constraints
-``fno_tile_loop_*.rpt`` accumulate loop, broadcast and stall paths of every lane,
-                       setup at SS and hold at FF
-``MANIFEST``           checksum and content of each file, and the commit
-=====================  ==========================================================
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``fno_tile.gds``           the merged layout; the SRAMs are black boxes by name
+``fno_tile.lef``           abstract, 288.684 x 206.280 um, every layer in use blocked
+``fno_tile.v``             netlist without taps, end caps, decaps and fillers
+``fno_tile.spef``          parasitics of every signal net, from the kit's rules
+``fno_tile_slow.lib``      timing model at SS (0.63 V, 100 C)
+``fno_tile_fast.lib``      timing model at FF
+``fno_tile_func.sdc``      functional constraints, port budgets resolved at SS
+``fno_tile_shift.sdc``     scan shift constraints
+``fno_tile_loop_*.rpt``    accumulate loop, broadcast and stall paths of every lane,
+                           setup at SS and hold at FF
+``MANIFEST``               checksum and content of each file, and the commit
+=========================  ==========================================================
 
 The SRAM macros (fakeram7_256x256, fakeram7_256x32, fakeram7_128x64) have
 no layout in the kit. They stand in the GDS as empty cells of their own

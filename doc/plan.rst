@@ -84,15 +84,16 @@ Memories
 ============================  ===============================  ================  ===========================
 Macros                        Use                              Word              Address
 ============================  ===============================  ================  ===========================
-2 x fakeram7_256x32           forward row bins, a plane a bank one complex bin     row x 8 + bin
+2 x fakeram7_256x32           forward row bins, a plane a      one complex bin   row x 8 + bin
+                              bank
 4 x fakeram7_256x256          modes of 32 input planes, two    8 modes of one    channel x 16 + mode / 8
                               macros a bank                    channel
 4 x fakeram7_128x64           weight staging, two macros a     issue cycles of   word within a 128-word bank
                               bank                             all lanes
 4 x fakeram7_256x256          mixed modes of 32 output         mode(s) of a      group x 128/P + mode / P
                               planes, two macros a bank        group's channels
-2 x fakeram7_256x32           inverse corner turn, a plane a   one complex value column x 32 + row
-                              bank
+2 x fakeram7_256x32           inverse corner turn, a plane a   one complex       column x 32 + row
+                              bank                             value
 ============================  ===============================  ================  ===========================
 
 A complex value is stored with the real part in the lower half. In a

@@ -19,4 +19,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 009    06776f9  sign-off    +10.9  0      +7.2    0         0      38,749  :doc:`009_bank_channel` (pass)
 010    2fe6445  timing      +8.7   0      +7.8    1 track   0      38,649  :doc:`010_shift_timing` (pass)
 011    f1991d9  sign-off    +8.9   0      +7.9    1 track   0      38,657  :doc:`011_closure_signoff` (pass)
+012    72d1cb2  release     +8.9   0      +7.9    1 track   0      38,657  :doc:`012_release` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
