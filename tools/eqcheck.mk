@@ -1,6 +1,9 @@
 # EQUIVALENCE CHECK
+# The released layout by default. EQCHECK_BUILD and EQCHECK_RTL name another build and its RTL.
 EQCHECK = eqcheck
-EQCHECK_DIR = $(BUILD)/eqcheck
+EQCHECK_BUILD ?= $(BUILD)
+EQCHECK_RTL ?= $(RTL)
+EQCHECK_DIR = $(EQCHECK_BUILD)/eqcheck
 EQCHECK_INPUTS = $(EQCHECK_DIR)/inputs
 EQCHECK_BUDGET = 600
 EQCHECK_LIBRARY_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -20,27 +23,27 @@ EQCHECK_LIBRARIES = $(realpath \
 $(EQCHECK_INPUTS)/reference.v: EQCHECK_REMOVED_PORTS =
 $(EQCHECK_INPUTS)/reference_noscan.v: EQCHECK_REMOVED_PORTS = --remove-port scan_out
 
-$(EQCHECK_INPUTS)/reference.v $(EQCHECK_INPUTS)/reference_noscan.v: $(RTL) tools/eqcheck.mk
+$(EQCHECK_INPUTS)/reference.v $(EQCHECK_INPUTS)/reference_noscan.v: $(EQCHECK_RTL) tools/eqcheck.mk
 	mkdir -p $(@D)
 	$(SYNTHESIS) ref --top fno_tile -G LANES=$(LANES) $(addprefix --lib ,$(EQCHECK_LIBRARIES)) $(EQCHECK_REMOVED_PORTS) \
-	  --findings $(EQCHECK_DIR)/$(basename $(@F)).findings -o $@ $(RTL) > $(EQCHECK_DIR)/$(basename $(@F)).log 2>&1 \
+	  --findings $(EQCHECK_DIR)/$(basename $(@F)).findings -o $@ $(EQCHECK_RTL) > $(EQCHECK_DIR)/$(basename $(@F)).log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/$(basename $(@F)).log; false; }
 
 # SYNTHESIZED NETLIST AND STAGES
 # The stages come from the same synthesis run as the netlist, and guide both checks.
-$(EQCHECK_INPUTS)/synth.v: $(BUILD)/synth/fno_tile.v
+$(EQCHECK_INPUTS)/synth.v: $(EQCHECK_BUILD)/synth/fno_tile.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(EQCHECK_INPUTS)/stages/hints.lec: $(BUILD)/synth/fno_tile.v
+$(EQCHECK_INPUTS)/stages/hints.lec: $(EQCHECK_BUILD)/synth/fno_tile.v
 	rm -rf $(@D)
 	mkdir -p $(EQCHECK_INPUTS)
-	cp -r $(BUILD)/synth/stages $(@D)
+	cp -r $(EQCHECK_BUILD)/synth/stages $(@D)
 
 # FINAL NETLIST
-$(EQCHECK_DIR)/fno_tile_final.v $(EQCHECK_INPUTS)/final.v &: $(BUILD)/final/fno_tile.odb tools/eqcheck/write_netlist.tcl
+$(EQCHECK_DIR)/fno_tile_final.v $(EQCHECK_INPUTS)/final.v &: $(EQCHECK_BUILD)/final/fno_tile.odb tools/eqcheck/write_netlist.tcl
 	mkdir -p $(EQCHECK_INPUTS)
-	LAYOUT_DB=$(BUILD)/final/fno_tile.odb NETLIST=$(EQCHECK_DIR)/fno_tile_final.v CHECK_NETLIST=$(EQCHECK_INPUTS)/final.v \
+	LAYOUT_DB=$(EQCHECK_BUILD)/final/fno_tile.odb NETLIST=$(EQCHECK_DIR)/fno_tile_final.v CHECK_NETLIST=$(EQCHECK_INPUTS)/final.v \
 	  $(LAYOUT) -exit tools/eqcheck/write_netlist.tcl > $(EQCHECK_DIR)/write_netlist.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/write_netlist.log; false; }
 	grep -h "^netlist:" $(EQCHECK_DIR)/write_netlist.log
