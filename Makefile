@@ -1,4 +1,9 @@
 BUILD = build/fno_tile
+ECO_BUILD = build/fno_tile_eco
+# The layout that is signed off and handed over. Release 1.1 is a functional ECO on the release 1.0
+# layout, which the flow's stages rebuild in $(BUILD).
+SIGNED = $(ECO_BUILD)
+SIGNOFF_CONFIG = signoff/fno_tile_eco.toml
 THREADS = 4
 LANES = 8
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -58,13 +63,13 @@ $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 # GDS AND PICTURE
 # The GDS is streamed from the final DEF with the platform's layer map, and the cells' layouts are
 # merged in as instances.
-$(BUILD)/final/fno_tile.gds: $(BUILD)/final/fno_tile.def flow/gds_merge.py
-	klayout -zz -rd in_def=$(BUILD)/final/fno_tile.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
+%/final/fno_tile.gds: %/final/fno_tile.def flow/gds_merge.py
+	klayout -zz -rd in_def=$< -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
 	  -r flow/gds_merge.py > $(@D)/gds_merge.log 2>&1 || { tail -20 $(@D)/gds_merge.log; false; }
 	grep -h "^gds:" $(@D)/gds_merge.log
 
-$(BUILD)/final/fno_tile.png: $(BUILD)/final/fno_tile.def flow/picture.tcl
-	DEF=$(BUILD)/final/fno_tile.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+%/final/fno_tile.png: %/final/fno_tile.def flow/picture.tcl
+	DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 
 .PHONY: readme-picture
@@ -76,50 +81,58 @@ $(BUILD)/final/fno_tile_units.png: $(BUILD)/final/fno_tile.def flow/unit_picture
 	grep -h "^picture:" $(@D)/unit_picture.log
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF, a timing model at each corner and the constraints of each mode.
-VIEWS = $(addprefix $(BUILD)/views/fno_tile,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+# GDS, abstract LEF, netlist, SPEF, a timing model at each corner and the constraints of each mode,
+# of the signed layout.
+VIEWS = $(addprefix $(SIGNED)/views/fno_tile,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
 
 views: $(VIEWS)
-	python3 scripts/check_views.py $(BUILD)/views
+	python3 scripts/check_views.py $(SIGNED)/views
 
-$(BUILD)/views/fno_tile.gds: $(BUILD)/final/fno_tile.gds
+$(SIGNED)/views/fno_tile.gds: $(SIGNED)/final/fno_tile.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/views/model.sdc: constraints/fno_tile_func.sdc
+$(SIGNED)/views/model.sdc: constraints/fno_tile_func.sdc
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
+# OWN CHECKS OF THE SIGNED LAYOUT
+SIGNED_CHECKS = CHECKS=$(SIGNED)/checks LOOP_NETLIST=$(SIGNED)/final/fno_tile.def \
+  SLVT_DESIGN=$(SIGNED)/final/fno_tile.def CLOCK_LAYOUT=$(SIGNED)/final/fno_tile.def \
+  SCAN_LAYOUT=$(SIGNED)/final/fno_tile.def XCHECK_NETLIST=$(SIGNED)/final/fno_tile.def \
+  FLOORPLAN_LAYOUT=$(SIGNED)/final/fno_tile.def
+
 # HAND-OFF
 # The views, the loop report at both corners and a manifest of their checksums and commit.
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(SIGNED)/handoff
 
-handoff: views loop-report
+handoff: views
+	$(MAKE) --no-print-directory loop-report $(SIGNED_CHECKS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(VIEWS) $(HANDOFF)/
-	cp $(BUILD)/checks/loop_slow.rpt $(HANDOFF)/fno_tile_loop_slow.rpt
-	cp $(BUILD)/checks/loop_fast.rpt $(HANDOFF)/fno_tile_loop_fast.rpt
+	cp $(SIGNED)/checks/loop_slow.rpt $(HANDOFF)/fno_tile_loop_slow.rpt
+	cp $(SIGNED)/checks/loop_fast.rpt $(HANDOFF)/fno_tile_loop_fast.rpt
 	python3 scripts/check_views.py $(HANDOFF)
 	python3 scripts/manifest.py $(HANDOFF)
 
 # SIGN-OFF
-# The layout is rebuilt to GDS, ECO passes included. The sign-off command runs on it, then the
-# project's own checks, and each prints one line. Any failure fails the target.
+# The release 1.0 layout is rebuilt to GDS and the ECO applied to it. The sign-off command runs on
+# the result, then the project's own checks, and each prints one line. Any failure fails the target.
 # SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_LOGS = $(SIGNED)/signoff_logs
 OWN_CHECKS = check-floorplan loop-report clock-report slvt-share scan-flush xcheck handoff
 
-signoff: final
+signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO_BUILD)/design.json
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	signoff run signoff/fno_tile.toml $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed=1; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(BUILD)/final/fno_tile.def \
+	  if $(MAKE) --no-print-directory $$check $(SIGNED_CHECKS) \
 	    > $(SIGNOFF_LOGS)/$$check.log 2>&1; then echo "signoff: PASS $$check"; \
 	  else echo "signoff: FAIL $$check, see $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
 	done; \
@@ -130,9 +143,12 @@ signoff: final
 CHECK_FLOORPLAN = FLOORPLAN_DEF=$(BUILD)/floorplan/fno_tile.def openroad -exit scripts/check_floorplan.tcl
 PLANTED_FAULTS = macro_halo macro_face south_pins west_pins scan_chain pin_table
 
-check-floorplan: $(BUILD)/place/fno_tile.def
-	PLACED_DEF=$(BUILD)/place/fno_tile.def $(CHECK_FLOORPLAN) > $(BUILD)/place/check_floorplan.log 2>&1; \
-	status=$$?; grep "^FAIL\|^floorplan check" $(BUILD)/place/check_floorplan.log; exit $$status
+# The placed layout by default; make signoff gives the signed one.
+FLOORPLAN_LAYOUT ?= $(BUILD)/place/fno_tile.def
+
+check-floorplan: $(FLOORPLAN_LAYOUT)
+	PLACED_DEF=$(FLOORPLAN_LAYOUT) $(CHECK_FLOORPLAN) > $(dir $(FLOORPLAN_LAYOUT))check_floorplan.log 2>&1; \
+	status=$$?; grep "^FAIL\|^floorplan check" $(dir $(FLOORPLAN_LAYOUT))check_floorplan.log; exit $$status
 
 # The check must also fail on a copy of the placed layout with one planted fault for each of six rules.
 test-floorplan: check-floorplan
@@ -146,6 +162,62 @@ test-floorplan: check-floorplan
 	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+
+# RELEASE 1.1 ECO
+# The release 1.0 RTL, bench and flow stay as they are, so that the release 1.0 layout is rebuilt
+# from them. The ECO's RTL and test changes are patches in eco/, applied here to copies: src takes
+# them all, and release_src takes the test changes alone, to show the new tests failing on the
+# release 1.0 RTL.
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_RELEASE_SOURCE = $(ECO_BUILD)/release_src
+ECO_TEST_PATCHES = $(filter-out eco/rtl.patch,$(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_COPIED = rtl tb tests models design.json
+
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_COPIED) $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+endef
+
+.PHONY: eco-source
+eco-source: $(ECO_BUILD)/design.json $(ECO_BUILD)/release_design.json
+
+$(ECO_BUILD)/design.json $(ECO_RTL) &: eco/rtl.patch $(ECO_TEST_PATCHES) $(RTL) scripts/eco_design.py $(shell find tb tests models -type f) design.json
+	$(call eco_copy,$(ECO_SOURCE),eco/rtl.patch $(ECO_TEST_PATCHES))
+	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $@
+
+$(ECO_BUILD)/release_design.json: $(ECO_TEST_PATCHES) $(RTL) scripts/eco_design.py $(shell find tb tests models -type f) design.json
+	$(call eco_copy,$(ECO_RELEASE_SOURCE),$(ECO_TEST_PATCHES))
+	python3 scripts/eco_design.py $(ECO_RELEASE_SOURCE)/design.json $@
+
+include tools/eco.mk
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/final/fno_tile.gds $(ECO_BUILD)/final/fno_tile.png
+
+# NETLIST PATCH
+# eco/netlist.patch and its change list are generated by scripts/eco_patch.py from the synthesized
+# netlists of both releases, and committed. The layout stage reads the committed patch, and
+# test-eco-patch fails when a new generation differs from it.
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+
+$(ECO_BUILD)/patch/netlist.patch: $(BUILD)/synth/fno_tile.v $(ECO_BUILD)/synth/fno_tile.v scripts/eco_patch.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py $(BUILD)/synth/fno_tile.v $(ECO_BUILD)/synth/fno_tile.v --patch $@ \
+	  --changes $(@D)/netlist_changes.txt --liberty $(ECO_LIBERTY)
+
+.PHONY: eco-patch test-eco-patch
+eco-patch: $(ECO_BUILD)/patch/netlist.patch
+	cp $< eco/netlist.patch
+	cp $(ECO_BUILD)/patch/netlist_changes.txt eco/netlist_changes.txt
+
+test-eco-patch: $(ECO_BUILD)/patch/netlist.patch
+	cmp $< eco/netlist.patch
+	cmp $(ECO_BUILD)/patch/netlist_changes.txt eco/netlist_changes.txt
+	@echo "test-eco-patch: the committed patch is the one generated"
 
 # TESTS
 include tests/unit/unit.mk

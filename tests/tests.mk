@@ -5,45 +5,59 @@ test-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/check_float.py
 
-# The expected outputs are committed; this fails when one is missing or stale.
-test-cases:
+# The expected outputs are committed; this fails when one is missing or stale, for the runs of
+# either release.
+test-cases: $(ECO_BUILD)/design.json
 	python3 tests/cases/gen_cases.py --check
+	python3 tests/cases/gen_cases.py --check --design $(ECO_BUILD)/design.json --config $(SIGNOFF_CONFIG)
 
 # SIGN-OFF GROUPS
-SIGNOFF_CONFIG = signoff/fno_tile.toml
+# On the signed design, release 1.1: the patched RTL and bench, and the ECO'd layout. The early check
+# reads the layout that the ECO's patch stage placed and routed.
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
-signoff-function:
+signoff-function: $(ECO_BUILD)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
-signoff-early: $(BUILD)/place/fno_tile.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/fno_tile.def
+signoff-early: $(ECO_BUILD)/route/fno_tile.def
+	signoff run $(SIGNOFF_CONFIG) --early $(ECO_BUILD)/route/fno_tile.def
 
 # Router markers and negative slack on the routed layout fail unless signoff/pending lists them.
-signoff-layout: $(BUILD)/final/fno_tile.def $(BUILD)/final/fno_tile.gds
+signoff-layout: $(SIGNED)/final/fno_tile.def $(SIGNED)/final/fno_tile.gds
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
 
 # CONTINUOUS INTEGRATION
+# The release 1.0 flow runs to its final layout, and the ECO of release 1.1 on it. The sign-off
+# groups, the bench's own builds and the checks of the views judge release 1.1. The new bench run
+# must fail on the release 1.0 RTL.
 ci:
 	$(MAKE) test-model
+	$(MAKE) eco-source
 	$(MAKE) test-cases
 	$(MAKE) -j8 unit
 	$(MAKE) signoff-function
+	$(MAKE) eco-bench-release
 	$(MAKE) test-premises
 	$(MAKE) -j3 lanes premises
 	$(MAKE) place
 	$(MAKE) test-floorplan
-	$(MAKE) signoff-early
 	$(MAKE) final
+	$(MAKE) test-eco-patch
+	$(MAKE) eco-layout
+	$(MAKE) signoff-early
 	$(MAKE) test-views
 	$(MAKE) equivalence
+	$(MAKE) equivalence EQCHECK_BUILD=$(ECO_BUILD) EQCHECK_RTL='$$(ECO_RTL)'
 	$(MAKE) signoff-layout
 
 # LANE COUNTS
 # The sign-off reads the RTL at its default of 8 lanes, so the runs at 4 and 2 lanes build the same
 # bench with FNO_LANES set and run here.
 LANE_BUILD = build/lanes
-BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The bench and RTL of the signed design, from its design description.
+BENCH_DESIGN = $(ECO_BUILD)/design.json
+BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+BENCH_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 
 PREMISES = tests/premises/fno_tile_premises.sv tests/premises/premises_bind.sv
 
@@ -52,10 +66,10 @@ define build_bench
 	mkdir -p $(@D)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique -DFNO_LANES=$(1) --Mdir $(@D) --top-module fno_tile_tb -o bench \
-	  models/*.sv $(BENCH_RTL) $(PREMISES) tb/fno_tile_tb.sv > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
+	  models/*.sv $(BENCH_RTL) $(PREMISES) $(BENCH_TB) > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
 endef
 
-$(LANE_BUILD)/lanes%/bench: $(RTL) tb/fno_tile_tb.sv models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
+$(LANE_BUILD)/lanes%/bench: $(BENCH_DESIGN) models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
 	$(call build_bench,$*)
 
 LANE_PLUSARGS = python3 -c "import json; print([e['plusargs'] for e in json.load(open('tests/lane_runs.json')) if e['lanes'] == $*][0])"
@@ -75,9 +89,9 @@ lanes: lanes-4 lanes-2
 # BENCH PASS, with no BENCH FAIL, error or failed assertion, and a zero exit, and when the
 # assertions applied to at least one run start.
 PREMISE_BUILD = build/premises
-PREMISE_RUNS = python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]"
+PREMISE_RUNS = python3 -c "import json; [print(p) for p in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']]"
 
-$(PREMISE_BUILD)/bench/bench: $(RTL) tb/fno_tile_tb.sv models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
+$(PREMISE_BUILD)/bench/bench: $(BENCH_DESIGN) models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
 	$(call build_bench,8)
 
 .PHONY: premises test-premises
