@@ -1,15 +1,17 @@
 # RELEASE 1.1 ECO
-# The changed RTL is synthesized as the released RTL was. The layout stages start from the release
+# The changed RTL is synthesized as the released RTL was, guided by the released build's choices.
+# The layout stages start from the release
 # 1.0 final database in $(BUILD) and run in $(ECO_BUILD): the netlist patch, then the flow's own
 # timing ECO and final stages.
-ECO_SYNTH_INPUTS = $(ECO_RTL) tools/synth.tcl constraints/fno_tile_func.sdc tools/tools.mk
+ECO_SYNTH_INPUTS = $(ECO_RTL) $(BUILD)/synth/fno_tile.v tools/synth.tcl constraints/fno_tile_func.sdc tools/tools.mk
 ECO_PATCH_INPUTS = $(BUILD)/final/fno_tile.def eco/netlist.patch flow/function_eco.tcl flow/scan.tcl $(TIMED_COMMON)
 
 $(ECO_BUILD)/synth/inputs.sha256: $(ECO_SYNTH_INPUTS) FORCE
 	$(call stamp,LANES=$(LANES))
 
+# The release 1.0 build's choices guide this one, so that its operators are built as they were.
 $(ECO_BUILD)/synth/fno_tile.v: $(ECO_BUILD)/synth/inputs.sha256
-	$(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	SYNTH_LIKE=$(BUILD)/synth/choices.txt $(SYNTHESIS) tools/synth.tcl $(@D) $(LANES) $(THREADS) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	cat $(@D)/cell_counts.txt
 
 $(ECO_BUILD)/route/inputs.sha256: $(ECO_PATCH_INPUTS) FORCE

@@ -43,7 +43,14 @@ link_design fno_tile
 read_sdc -read_dir /opt/signoff constraints/fno_tile_func.sdc
 
 # The stages guide eqcheck from the RTL to the netlist, and leave the netlist as it is.
-synthesize -stages $out_dir/stages
+# SYNTH_LIKE names the choices of an earlier build, which a build of a slightly changed RTL follows
+# for its operators, so that an ECO's netlist can be proved against the released one.
+if {[info exists ::env(SYNTH_LIKE)]} {
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/choices.txt
 
 # NETLIST
 write_netlist -flat -paths $out_dir/fno_tile.v
