@@ -71,6 +71,23 @@ proc find_iterm {inst_name pin} {
   return $iterm
 }
 
+# A source given as "at CELL/PIN" is the net that the released layout has on that input pin, read
+# before any pin is connected anew.
+set released_inputs {}
+set file [open $netlist_patch]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "connect" && [lindex $line 3] eq "at"} {
+    set source [lindex $line 4]
+    set slash [string last / $source]
+    set net [[find_iterm [string range $source 0 [expr {$slash - 1}]] [string range $source [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "patch: $source has no net"
+    }
+    dict set released_inputs $source [$net getName]
+  }
+}
+close $file
+
 set added {}
 set clock_pins {}
 set old_nets {}
@@ -112,6 +129,9 @@ while {[gets $file line] >= 0} {
         }
         port {
           set net [port_net $source]
+        }
+        at {
+          set net [$block findNet [dict get $released_inputs $source]]
         }
         clock {
           # held on the clock's port net until the cell is placed and given a leaf

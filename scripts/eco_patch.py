@@ -58,6 +58,9 @@ class Netlist:
     def sequential(self, name):
         return self.cells[name][0].startswith(SEQUENTIAL)
 
+    def register(self, name):
+        return self.sequential(name) and not self.cells[name][0].startswith("TIE")
+
     # Structural key of a net: boundaries by name, gates by function and the keys of their inputs.
     # Drive strength and threshold flavour are left out, and buffers are seen through.
     def key(self, net):
@@ -88,11 +91,12 @@ class Netlist:
                 stack.extend(waiting)
                 continue
             function = cell_function(master)
-            inputs = sorted((name, self.keys[value]) for name, value in pins.items() if name not in OUTPUT_PINS)
+            # like pins are interchangeable, so a group's inputs are compared as a sorted list
+            inputs = tuple(tuple(sorted(self.keys[pins[name]] for name in group)) for group in pin_groups(pins))
             if function == "BUF":
-                self.keys[top] = inputs[0][1]
+                self.keys[top] = inputs[0][0]
             else:
-                self.keys[top] = (function, pin, tuple(inputs))
+                self.keys[top] = (function, pin, inputs)
             stack.pop()
         return self.keys[net]
 
@@ -221,13 +225,32 @@ def cell_function(master):
 
 
 # PATCH
+# Cells of the released layout. The layout's repair can remove a synthesized gate, so only nets
+# whose driver is still placed there are reused.
+def layout_cells(path):
+    names = set()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    if not names:
+        raise SystemExit("eco_patch: no cells read from {}".format(path))
+    return names
+
+
 class Patch:
-    def __init__(self, release, changed):
+    def __init__(self, release, changed, placed):
         self.release = release
         self.changed = changed
         self.by_key = {}
-        for net in release.driver:
-            self.by_key.setdefault(release.key(net), net)
+        for net in sorted(release.driver):
+            if release.driver[net][0] in placed:
+                self.by_key.setdefault(release.key(net), net)
         for net in release.inputs:
             self.by_key.setdefault(release.key(net), net)
         self.lines = []
@@ -289,6 +312,7 @@ def main(argv):
     parser.add_argument("--patch", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
+    parser.add_argument("--layout", required=True, help="DEF of the released layout")
     args = parser.parse_args(argv)
 
     release = Netlist(args.release)
@@ -298,15 +322,15 @@ def main(argv):
     # New registers, and registers whose inputs depend on other registers or ports than before.
     # Every other register keeps its released logic. The equivalence check of the patched layout
     # against the changed RTL covers a change that this test would miss.
-    registers_new = sorted(name for name in changed.cells if changed.sequential(name) and name not in release.cells)
-    registers_gone = sorted(name for name in release.cells if release.sequential(name) and name not in changed.cells)
+    registers_new = sorted(name for name in changed.cells if changed.register(name) and name not in release.cells)
+    registers_gone = sorted(name for name in release.cells if release.register(name) and name not in changed.cells)
     if registers_gone:
         raise SystemExit("eco_patch: registers removed, which this patch does not handle: {}".format(registers_gone[:5]))
     registers_changed = []
     kept_redundant = []
     functions = None
     for name in sorted(changed.cells):
-        if not changed.sequential(name) or name in registers_new:
+        if not changed.register(name) or name in registers_new:
             continue
         pins_new = changed.cells[name][1]
         pins_old = release.cells[name][1]
@@ -326,7 +350,8 @@ def main(argv):
             else:
                 kept_redundant.append((name, pin))
 
-    patch = Patch(release, changed)
+    placed = layout_cells(args.layout)
+    patch = Patch(release, changed, placed)
     for name in registers_new:
         patch.add_cell(name)
 
@@ -338,11 +363,18 @@ def main(argv):
         driver_new = changed.driver.get(net_new)
         driver_old = release.driver.get(net_old)
         if driver_new and driver_old and not changed.sequential(driver_new[0]) and not release.sequential(driver_old[0]) \
+                and driver_old[0] in placed \
                 and cell_function(changed.cells[driver_new[0]][0]) == cell_function(release.cells[driver_old[0]][0]) \
                 and driver_new[1] == driver_old[1] and set(release.loads.get(net_old, [])) <= set(registers_changed):
             cell_old = driver_old[0]
             pins_new = changed.cells[driver_new[0]][1]
             pins_old = release.cells[cell_old][1]
+            # An input that one of the gate's own pins already had keeps the wire that the layout gave
+            # that pin, repair buffers included.
+            own_inputs = {}
+            for gate_pin in sorted(pins_old):
+                if gate_pin not in OUTPUT_PINS:
+                    own_inputs.setdefault(release.key(pins_old[gate_pin]), gate_pin)
             for group in pin_groups(pins_new):
                 # Within a group of like pins, a pin that already has one of the needed inputs keeps it.
                 needed = [pins_new[gate_pin] for gate_pin in group]
@@ -354,7 +386,10 @@ def main(argv):
                     else:
                         free.append(gate_pin)
                 for gate_pin, net in zip(free, needed):
-                    reference = patch.resolve(net)
+                    if changed.key(net) in own_inputs:
+                        reference = "at {}/{}".format(cell_old, own_inputs[changed.key(net)])
+                    else:
+                        reference = patch.resolve(net)
                     patch.lines.append("connect {} {} {}".format(cell_old, gate_pin, reference))
                     patch.rewired.append((cell_old, gate_pin, pins_old[gate_pin], reference))
         else:

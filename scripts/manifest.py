@@ -45,13 +45,16 @@ def commit():
 
 def main():
     folder = Path(sys.argv[1])
+    release = sys.argv[2] if len(sys.argv) > 2 else ""
+    if not release:
+        sys.exit("manifest: FAIL, no release named")
     found = sorted(path.name for path in folder.iterdir() if path.name != "MANIFEST")
     missing = sorted(set(CONTENTS) - set(found))
     unknown = sorted(set(found) - set(CONTENTS))
     if missing or unknown:
         sys.exit(f"manifest: FAIL, missing {missing or 'none'}, not listed {unknown or 'none'}")
 
-    lines = [f"{TOP} hand-off", f"commit {commit()}", "", ESTIMATES]
+    lines = [f"{TOP} hand-off, release {release}", f"commit {commit()}", "", ESTIMATES]
     for name in sorted(CONTENTS):
         data = (folder / name).read_bytes()
         if not data:
@@ -62,7 +65,7 @@ def main():
         if note:
             lines.append(f"    {note}")
     (folder / "MANIFEST").write_text("\n".join(lines) + "\n")
-    print(f"manifest: {len(CONTENTS)} files in {folder / 'MANIFEST'}, commit {commit()}")
+    print(f"manifest: {len(CONTENTS)} files in {folder / 'MANIFEST'}, release {release}, commit {commit()}")
 
 
 main()

@@ -42,6 +42,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) test-floorplan
 	$(MAKE) final
+	$(MAKE) check-release-layout
 	$(MAKE) test-eco-patch
 	$(MAKE) eco-layout
 	$(MAKE) signoff-early
