@@ -28,6 +28,9 @@ if {$view eq "layout"} {
   }
   write_verilog -remove_cells [dict keys $physical] $view_dir/fno_tile.v
   puts "views: [dict size $physical] physical cell types left out of the netlist"
+  # The technology LEF gives the cut layers no resistance, so the platform's via values are set
+  # before extraction, as in the flow's stages and the sign-off.
+  source $platform_dir/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $view_dir/fno_tile.spef
@@ -37,10 +40,12 @@ if {$view eq "layout"} {
 # CONSTRAINTS
 # Each mode's constraints are written out with the port budgets resolved at the slow corner.
 set ::clock_tree_built 1
+# The wires are read first, because the port budgets take their reference register from the clock
+# arrivals at the time the constraints are read.
 if {$view in {func shift}} {
+  read_spef $view_dir/fno_tile.spef
   read_sdc constraints/fno_tile_$view.sdc
   set_propagated_clock [all_clocks]
-  read_spef $view_dir/fno_tile.spef
   write_sdc -digits 3 $view_dir/fno_tile_$view.sdc
   puts "views: $view constraints written"
   exit
@@ -49,8 +54,8 @@ if {$view in {func shift}} {
 # TIMING MODELS
 # The model's SDC has no driving cells, because the model would count an input port's driver into
 # every arc from that port.
+read_spef $view_dir/fno_tile.spef
 read_sdc $view_dir/model.sdc
 set_propagated_clock [all_clocks]
-read_spef $view_dir/fno_tile.spef
 write_timing_model -library_name fno_tile_$view $view_dir/fno_tile_$view.lib
 puts "views: $view timing model written"

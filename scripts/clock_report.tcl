@@ -103,6 +103,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set wire_state "extracted from $::env(SPEF)"
 } elseif {[routed]} {
+  # The technology LEF gives the cut layers no resistance, so the platform's via values are set
+  # before extraction, as the flow's stages and the sign-off set them.
+  source $platform_dir/setRC.tcl
   # Parasitics extracted in the session reach the timer only by way of a SPEF file.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -110,7 +113,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   write_spef $spef_file
   read_spef $spef_file
   file delete $spef_file
-  set wire_state "extracted from the routed layout"
+  set wire_state "extracted from the routed layout with the platform's via resistances"
 } else {
   source $platform_dir/setRC.tcl
   # The tree stage estimates its wires on M5, and so does this report.

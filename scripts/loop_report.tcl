@@ -166,6 +166,12 @@ set report [open $report_file w]
 puts $report "Accumulate loop, $check at the $corner corner"
 puts $report "netlist $netlist"
 puts $report "clocks $clock_state, wires $wire_state"
+if {[string match extracted* $wire_state]} {
+  puts $report "Timing is set up as in the sign-off: the kit's libraries at this corner, the constraints with"
+  puts $report "their derates, and wires extracted with the kit's rules and via resistances. The wires are read"
+  puts $report "before the constraints, so the port budgets refer to the register that the sign-off picks near"
+  puts $report "the mean clock arrival. The integration notes compare this timing with the sign-off's."
+}
 puts $report "$lane_count lanes, 64 accumulator registers each"
 puts $report "Paths that start or end at an SRAM pin rest on the SRAM models and are estimates."
 puts $report "The broadcast register is loaded from the mode SRAMs, whose read paths are such estimates.\n"

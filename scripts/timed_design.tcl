@@ -58,6 +58,40 @@ if {[llength $unlinked]} {
   error "$check_name: [llength $unlinked] cells have no timing view: [lrange [lsort -unique $unlinked] 0 9]"
 }
 
+# PARASITICS
+# A layout without SPEF is extracted when it is routed, and estimated from placement when not.
+# Extracted wires are read before the constraints, because the port budgets take their reference
+# register from the clock arrivals at the time the constraints are read.
+proc routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set wire_state "extracted from $::env(SPEF)"
+} elseif {[string match *.def $netlist] && [routed]} {
+  # The platform's via resistances are set before extraction, because the extraction reads them
+  # from the technology and the technology LEF gives the cut layers none. The flow does the same.
+  source $platform_dir/setRC.tcl
+  # Parasitics extracted in the session reach the timer only by way of a SPEF file.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file [file rootname $report_file].spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  set wire_state "extracted from the routed layout with the platform's via resistances"
+} elseif {[string match *.def $netlist]} {
+  set wire_state "estimated from placement"
+} else {
+  set wire_state "none"
+}
+
 # CLOCKS
 # After the tree is built the clock port drives a few root buffers, before it every register. The
 # port budgets of the constraints then refer to a register near the mean clock arrival, which
@@ -72,33 +106,8 @@ if {$::clock_tree_built} {
   set clock_state "ideal, no tree"
 }
 
-# PARASITICS
-# A layout without SPEF is extracted when it is routed, and estimated from placement when not.
-proc routed {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set wire_state "extracted from $::env(SPEF)"
-} elseif {[string match *.def $netlist] && [routed]} {
-  # Parasitics extracted in the session reach the timer only by way of a SPEF file.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef_file [file rootname $report_file].spef
-  write_spef $spef_file
-  read_spef $spef_file
-  file delete $spef_file
-  set wire_state "extracted from the routed layout"
-} elseif {[string match *.def $netlist]} {
+# Placement estimates follow the constraints, because they find the clock nets by the clocks.
+if {$wire_state eq "estimated from placement"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
-  set wire_state "estimated from placement"
-} else {
-  set wire_state "none"
 }
