@@ -11,7 +11,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final views handoff signoff check-floorplan test-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final views handoff signoff check-floorplan test-floorplan test-floorplan-wires FORCE
 
 synth: $(BUILD)/synth/fno_tile.v
 floorplan: $(BUILD)/floorplan/fno_tile.odb
@@ -163,6 +163,15 @@ test-floorplan: check-floorplan
 	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+
+# On a routed layout the check reads the wires too. It must fail on a copy of the signed layout with
+# one signal wire moved up to M8.
+test-floorplan-wires: $(SIGNED)/final/fno_tile.def
+	mkdir -p $(SIGNED)/tests
+	awk '/^NETS /{nets=1} nets && !done && /ROUTED M2 /{sub(/ROUTED M2 /, "ROUTED M8 "); done=1} {print}' $< \
+	  > $(SIGNED)/tests/high_wire.def
+	! PLACED_DEF=$(SIGNED)/tests/high_wire.def $(CHECK_FLOORPLAN) > $(SIGNED)/tests/high_wire.log 2>&1
+	grep -h "^FAIL routing_layers: .*above M7" $(SIGNED)/tests/high_wire.log
 
 # RELEASE 1.0 LAYOUT
 # The ECO starts from the release 1.0 final layout, which the flow's stages rebuild from the

@@ -241,8 +241,10 @@ proc centre_of_neighbours {inst} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
+    # Port nets leave out the clock and scan enable, which the new flip-flops hold on their ports
+    # until they are placed.
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40 || [llength [$net getBTerms]]} {
       continue
     }
     foreach other [$net getITerms] {

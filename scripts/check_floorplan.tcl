@@ -370,19 +370,32 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  while {[set op [$decoder next]] ne "END_DECODE"} {
-    if {[$decoder getLayer] ne "NULL" && [[$decoder getLayer] getRoutingLevel] > $top_level} {
-      lappend high [$net getName]
-      break
-    }
+# Signal wires are read from the NETS section of the DEF, which takes seconds on a routed layout
+# where decoding every wire in the database ran for over 25 minutes.
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $top_level} {
+    lappend high_layers [$layer getName]
   }
 }
+set high_wire [format {(ROUTED|NEW|FIXED|COVER) (%s) } [join $high_layers |]]
+set file [open $placed_def]
+set in_nets 0
+set net ""
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  regexp {^\s*- (\S+)} $line -> net
+  if {[regexp $high_wire $line] && [lindex $high end] ne $net} {
+    lappend high $net
+  }
+}
+close $file
 verdict routing_layers [expr {$layers_ok && ![llength $high]}] "signal layers $signal_layers[expr {[llength $high] ? ", above M7: [lrange $high 0 5]" : ""}]"
 
 # SCAN CHAINS

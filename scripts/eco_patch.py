@@ -184,7 +184,7 @@ def simulate(netlist, net, functions, values, mask):
 
 # Two cones with different supports can still compute the same function, where synthesis kept or
 # dropped a redundant input. They are compared on random words over the union of their supports.
-def same_function(release, net_old, changed, net_new, support, functions):
+def same_function(release, net_old, changed, net_new, support, functions, alias=None):
     width = 4096
     mask = (1 << width) - 1
     generator = random.Random(net_new)
@@ -203,7 +203,13 @@ def same_function(release, net_old, changed, net_new, support, functions):
                 values[net] = words[("port", net)]
         return values
 
-    old = simulate(release, net_old, functions, boundary_values(release), mask)
+    values_old = boundary_values(release)
+    # a released register that the change replaces takes its replacement's values, output for output
+    for register_old, register_new in (alias or {}).items():
+        for net, (cell, pin) in release.driver.items():
+            if cell == register_old:
+                values_old[net] = words[("register", register_new)]
+    old = simulate(release, net_old, functions, values_old, mask)
     new = simulate(changed, net_new, functions, boundary_values(changed), mask)
     return old == new
 
@@ -305,6 +311,67 @@ class Patch:
             self.lines.append("connect {} {} {}".format(name, pin, self.resolve(net)))
 
 
+# SUBSTITUTED REGISTERS
+# A changed register whose logic is the released one with one register read in place of another is
+# mended by connecting the pins that read the old register, straight or through inverters and
+# buffers, to the same logic of the new one. The rest of its released logic stays.
+def chain_nets(netlist, register):
+    nets = [net for pin, net in netlist.cells[register][1].items() if pin in OUTPUT_PINS]
+    found = set(nets)
+    while nets:
+        net = nets.pop()
+        for cell, pin in netlist.loads.get(net, []):
+            if cell_function(netlist.cells[cell][0]) in ("INV", "BUF"):
+                for out_pin, out_net in netlist.cells[cell][1].items():
+                    if out_pin in OUTPUT_PINS and out_net not in found:
+                        found.add(out_net)
+                        nets.append(out_net)
+    return found
+
+
+def cone_cells(netlist, net):
+    cells = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if top not in netlist.driver:
+            continue
+        cell, _ = netlist.driver[top]
+        if netlist.sequential(cell) or cell in cells:
+            continue
+        cells.add(cell)
+        stack.extend(value for name, value in netlist.cells[cell][1].items() if name not in OUTPUT_PINS)
+    return cells
+
+
+def register_loads(netlist, cell):
+    found = set()
+    seen = set()
+    stack = [cell]
+    while stack:
+        top = stack.pop()
+        if top in seen:
+            continue
+        seen.add(top)
+        for pin, net in netlist.cells[top][1].items():
+            if pin not in OUTPUT_PINS:
+                continue
+            for load, load_pin in netlist.loads.get(net, []):
+                if netlist.sequential(load):
+                    found.add((load, load_pin))
+                else:
+                    stack.append(load)
+    return found
+
+
+def substitute(key, old, new):
+    if isinstance(key, tuple):
+        if len(key) == 3 and key[0] == "register" and key[1] == old:
+            return ("register", new, key[2])
+        return tuple(substitute(part, old, new) for part in key)
+    return key
+
+
 def main(argv):
     parser = argparse.ArgumentParser(prog="eco_patch.py")
     parser.add_argument("release", help="synthesized netlist of the released RTL")
@@ -328,6 +395,7 @@ def main(argv):
         raise SystemExit("eco_patch: registers removed, which this patch does not handle: {}".format(registers_gone[:5]))
     registers_changed = []
     kept_redundant = []
+    substitutions = {}
     functions = None
     for name in sorted(changed.cells):
         if not changed.register(name) or name in registers_new:
@@ -347,6 +415,13 @@ def main(argv):
                 registers_changed.append((name, pin))
             elif not same_function(release, pins_old[pin], changed, pins_new[pin], support_new | support_old, functions):
                 registers_changed.append((name, pin))
+                gone = [item for item in support_old - support_new if item[0] == "register"]
+                come = [item for item in support_new - support_old if item[0] == "register"]
+                if len(gone) == 1 and len(come) == 1 and len(support_old - support_new) == 1 \
+                        and len(support_new - support_old) == 1 \
+                        and same_function(release, pins_old[pin], changed, pins_new[pin], support_new | support_old,
+                                          functions, {gone[0][1]: come[0][1]}):
+                    substitutions[(name, pin)] = (gone[0][1], come[0][1])
             else:
                 kept_redundant.append((name, pin))
 
@@ -355,9 +430,47 @@ def main(argv):
     for name in registers_new:
         patch.add_cell(name)
 
-    # Each changed register pin keeps its released driver where the new logic has a gate of the same
-    # function there, whose inputs are then connected anew; otherwise the new gate is built.
+    substituted = set()
+    if substitutions:
+        changed_by_key = {}
+        for net in sorted(changed.driver):
+            changed_by_key.setdefault(changed.key(net), net)
+        pins_substituted = set(substitutions)
+        frontier = {}
+        for (name, pin), (old_register, new_register) in sorted(substitutions.items()):
+            chain = chain_nets(release, old_register)
+            cone = cone_cells(release, release.cells[name][1][pin])
+            pins = []
+            for cell in sorted(cone):
+                for gate_pin, net in sorted(release.cells[cell][1].items()):
+                    if gate_pin in OUTPUT_PINS or net not in chain:
+                        continue
+                    if cell_function(release.cells[cell][0]) in ("INV", "BUF") \
+                            and any(out in chain for out_pin, out in release.cells[cell][1].items() if out_pin in OUTPUT_PINS):
+                        continue
+                    pins.append((cell, gate_pin, net))
+            usable = bool(pins)
+            for cell, gate_pin, net in pins:
+                wanted = substitute(release.key(net), old_register, new_register)
+                loads = register_loads(release, cell)
+                if cell not in placed or wanted not in changed_by_key or not loads <= pins_substituted \
+                        or any(substitutions[load] != (old_register, new_register) for load in loads):
+                    usable = False
+            if not usable:
+                continue
+            for cell, gate_pin, net in pins:
+                frontier[(cell, gate_pin)] = (net, changed_by_key[substitute(release.key(net), old_register, new_register)])
+            substituted.add((name, pin))
+        for (cell, gate_pin), (net_old, net_new) in sorted(frontier.items()):
+            reference = patch.resolve(net_new)
+            patch.lines.append("connect {} {} {}".format(cell, gate_pin, reference))
+            patch.rewired.append((cell, gate_pin, net_old, reference))
+
+    # Each other changed register pin keeps its released driver where the new logic has a gate of the
+    # same function there, whose inputs are then connected anew; otherwise the new gate is built.
     for name, pin in registers_changed:
+        if (name, pin) in substituted:
+            continue
         net_new = changed.cells[name][1][pin]
         net_old = release.cells[name][1][pin]
         driver_new = changed.driver.get(net_new)
@@ -434,6 +547,7 @@ def main(argv):
         handle.write(header)
         handle.write("\nregisters added      {}\n".format(len(registers_new)))
         handle.write("register pins changed {}\n".format(len(registers_changed)))
+        handle.write("  of which mended by reading a new register in place of a released one {}\n".format(len(substituted)))
         handle.write("cells added          {}\n".format(len(patch.added)))
         handle.write("cells removed        {}\n".format(len(removed)))
         handle.write("gate pins rewired    {}\n".format(sum(1 for cell, *_ in patch.rewired if not release.sequential(cell))))

@@ -45,6 +45,7 @@ ci:
 	$(MAKE) check-release-layout
 	$(MAKE) test-eco-patch
 	$(MAKE) eco-layout
+	$(MAKE) test-floorplan-wires
 	$(MAKE) signoff-early
 	$(MAKE) test-views
 	$(MAKE) equivalence
