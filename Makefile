@@ -74,10 +74,10 @@ $(BUILD)/final/inputs.sha256: $(FINAL_INPUTS) FORCE
 	  openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 
 .PHONY: readme-picture
-readme-picture: $(BUILD)/final/fno_tile_units.png
+readme-picture: $(SIGNED)/final/fno_tile_units.png
 
-$(BUILD)/final/fno_tile_units.png: $(BUILD)/final/fno_tile.def flow/unit_picture.py
-	klayout -zz -rd in_def=$(BUILD)/final/fno_tile.def -rd platform=$(PLATFORM_DIR) -rd out_png=$@ \
+%/final/fno_tile_units.png: %/final/fno_tile.def flow/unit_picture.py
+	klayout -zz -rd in_def=$< -rd platform=$(PLATFORM_DIR) -rd out_png=$@ \
 	  -r flow/unit_picture.py > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; false; }
 	grep -h "^picture:" $(@D)/unit_picture.log
 

@@ -216,3 +216,100 @@ requirements and the plan alone.
      - Both corrected to 55 ps and 57,430 um2.
      - review of the documents
      - corrected
+
+Release 1.1 change
+------------------
+
+The release 1.1 change (held settings of an accepted start, its netlist
+patch and its ECO layout) was reviewed in the same way, from the
+requirements, the plan, the interface and the patches. The review ran a
+two-clock random simulation of the changed ``apb_regs`` and ``tile_ctrl``
+over 300 seeds with every reset at its minimum length (no wrong copy, where
+the release 1.0 wiring gave 921), and timed and compared the ECO layout
+against the release 1.0 DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-18
+     - The netlist patch rebuilt logic whose RTL did not change: a second
+       copy of the core reset's test-mode select, a new decode of the
+       core's take with a fanout of 38, and 162 rewired pins where the 38
+       data pins of the copy selects would do. The first of these routed at
+       -121 ps of setup before repair.
+     - medium
+     - Synthesis of the changed RTL follows the release build's choices,
+       and a register whose logic is the released one with ``reg_*`` read
+       in place of ``held_*`` keeps that logic, with only the pins that read
+       the register connected anew: 124 cells, all in ``u_apb_regs``, and
+       73 pins of the 38 copy selects.
+     - ``eco/netlist_changes.txt`` (``make test-eco-patch``); sign-off
+       ``equiv`` and ``frozen``; run 013
+     - fixed (run 013)
+   * - DR-19
+     - The held flip-flops were placed at the ``apb_pclk`` pin, 100 um
+       from their selects, because the clock's port net counted among
+       their neighbours before they had a leaf. Three ``apb_pclk`` leaves
+       grew from under 10 um to about 67 um.
+     - low
+     - Port nets no longer count when a new cell is placed, so each new
+       cell follows its placed data neighbours.
+     - placement lines of the patch stage's log; run 013
+     - fixed (run 013)
+   * - DR-20
+     - The plan said that every other wire stays. Ten nets with unchanged
+       pins had other wires after the ECO, a ``clk`` leaf among them,
+       because the detailed router mends neighbouring wires.
+     - low
+     - The plan says so. The sign-off's ``frozen`` check counts every net
+       whose wires differ (``nets_rerouted``).
+     - sign-off ``frozen``; run 013
+     - corrected
+   * - DR-21
+     - The shift pass brings the crossings from ``apb_pclk`` to ``clk`` to
+       40 ps of hold on estimated wires, and after routing it only checks
+       hold at zero, so the 40 ps is not held to on the routed layout.
+     - low
+     - None in the flow, whose ECO stage is release 1.0's. On the routed
+       layout of release 1.1 the 40 crossings from ``apb_pclk`` to ``clk``
+       have at least 41.0 ps of hold at FF in shift mode, with the timing
+       setup of the project's reports, which agrees with the sign-off's.
+     - timing of the routed layout; run 013
+     - holds (run 013), not checked by the flow
+   * - DR-22
+     - The interface said that ``apb_presetn`` clears any pending start. A
+       start written 1 ns before the reset is still taken, with its
+       accepted settings, because the core takes the request within one
+       ``apb_pclk`` cycle.
+     - low
+     - :doc:`interface` says that such a start still runs unless ``clk``
+       is stopped, and that only a start waiting in ``launch`` is cleared.
+     - review simulation; bench ``reset_apb``
+     - corrected
+   * - DR-23
+     - The interface said that release 1.0 copied the settings a few APB
+       cycles after the write. At the specified clocks the core copies 3 to
+       4 ``clk`` cycles after the accepting edge, so the window opens only
+       with ``clk`` stopped or slow.
+     - low
+     - Corrected in :doc:`interface`.
+     - bench ``settings`` (holds ``clk``)
+     - corrected
+   * - DR-24
+     - A start accepted in ``launch`` raises ``busy`` 24 ``clk`` cycles
+       after ``clk`` runs again, not within 16, because it waits for the
+       previous acknowledge to fall. Release 1.0 did the same.
+     - medium
+     - None. The state needs an acknowledge still high with nothing
+       pending, which the bench reaches only with a clock held through an
+       APB reset. :doc:`interface` states 34 cycles for it, and the bench
+       allows 34 for that start alone.
+     - bench ``settings``
+     - open as a known weakness

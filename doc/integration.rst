@@ -3,10 +3,10 @@ Integration notes
 
 ``fno_tile`` is handed to chip integration as a hard block. ``make handoff``
 writes the views, the loop report at both corners and a manifest of their
-checksums and commit into ``build/fno_tile/handoff/``, and checks the views
-against each other. ``make signoff`` rebuilds the block from its RTL and
-signs it off. The figures below come from the layout of commit ``f1991d9``
-(run 011 in ``runs/``).
+checksums, release and commit into ``build/fno_tile_eco/handoff/``, and
+checks the views against each other. ``make signoff`` rebuilds the block
+from its RTL, applies the release 1.1 ECO and signs it off. The figures
+below come from the ECO'd layout of run 013 in ``runs/``.
 
 Figures marked as estimates rest on the SRAM models: the macros' views are
 abstract and typical only, and their power is the specification's estimate.
@@ -80,9 +80,9 @@ Clocks and timing
 
 - ``clk`` runs at 714 ps and ``apb_pclk`` at 5 ns, asynchronous to each
   other in the functional mode. Both enter on the west edge. The register
-  tree's insertion delay is 343.9 ps at SS and 206.3 ps at FF, with 19.3 ps
-  and 16.2 ps of skew (``make clock-report``, run 011). The SRAMs' clock
-  leads the registers by 55.8 ps at FF and 102.5 ps at SS (estimates).
+  tree's insertion delay is 352.2 ps at SS and 214.9 ps at FF, with 20.4 ps
+  and 16.4 ps of skew (``make clock-report``, run 013). The SRAMs' clock
+  leads the registers by 55.7 ps at FF and 102.0 ps at SS (estimates).
 - The ``apb_pclk`` tree has delay buffers in front of its root, for the
   ``shift`` mode. With the sign-off's parasitics its registers are clocked
   53 ps ahead of the ``clk`` registers' mean at FF and 80 ps ahead at SS.
@@ -93,11 +93,22 @@ Clocks and timing
   chip's trees have to be balanced to the block's insertion delay, each
   clock to its own. Every other port, the scan ports included, has 40% of
   its clock's period outside.
-- Setup slack inside the block is +8.9 ps at SS and hold slack +7.9 ps at
-  FF after sign-off, in both modes. Paths that touch an SRAM pin have at
-  least +29.2 ps of setup and +29.7 ps of hold (estimates, ``make
+- Setup slack inside the block is +8.7 ps at SS and hold slack +7.5 ps at
+  FF after sign-off, in both modes (run 013). Paths that touch an SRAM pin
+  have at least +16.9 ps of setup and +29.3 ps of hold (estimates, ``make
   path-report``). The hold margin is small, so flat timing at the chip level
   with the block's SPEF should confirm it.
+- The loop report and the path report time the layout as the sign-off does,
+  with the kit's libraries, the same constraints and derates, and wires
+  extracted with the kit's rules and the platform's via resistances, read
+  before the constraints so that the port budgets refer to the same register
+  near the mean clock arrival. On the layout of run 011 every functional
+  setup and hold endpoint had the sign-off's slack at SS and FF, and on run
+  013 the worst path, from ``scan_in[3]`` to the acknowledge synchronizer's
+  scan input, reads +8.7 ps in both. In shift mode the reports leave the
+  registers behind clock gates untimed, and only the sign-off times them.
+- The hand-off SPEF carries the via resistances from release 1.1 on.
+  Release 1.0's had none, which made its wires a few ps fast.
 
 Resets
 ------
@@ -114,8 +125,9 @@ Resets
 Scan
 ----
 
-- ``scan_en`` shifts 16 chains of 982 to 983 flip-flops from
-  ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains invert at every
+- ``scan_en`` shifts 16 chains of 982 to 1,020 flip-flops from
+  ``scan_in[15:0]`` to ``scan_out[15:0]``; chain 4 holds the 38 flip-flops
+  that release 1.1 added. The chains invert at every
   stage, because the kit's scan flip-flop has only an inverted output.
   Chains 3 and 4 start with the ``apb_pclk`` flip-flops and pass to ``clk``
   through a lockup latch each. ``make scan-flush`` traces every chain in the
@@ -125,14 +137,36 @@ Scan
 - The tester drives ``clk`` and ``apb_pclk`` from one timing set at 10 ns,
   with their rising edges together at the pins, and changes ``scan_in``
   with that edge or later. The ``shift`` constraints time the two clocks as
-  synchronous, and the sign-off's worst shift-mode hold is +7.9 ps, on a
-  path within ``clk``.
-- The paths from ``apb_pclk`` to ``clk`` are repaired to 40 ps of hold, so
+  synchronous, and the sign-off's worst shift-mode hold is +7.5 ps, from
+  ``apb_pwdata[1]`` (run 013).
+- The paths from ``apb_pclk`` to ``clk`` are repaired to 40 ps of hold, and
+  have at least 41.0 ps at FF on the routed layout of run 013, so
   ``apb_pclk`` may reach the tile's pin up to 40 ps before ``clk``. It may
-  reach it after ``clk`` by no more than the hold slack of the scan inputs
-  at the APB chain heads, +13.4 ps at FF in the flow's timing. The tester's
-  two channels and the chip's two test clock trees must keep within that
-  window.
+  reach it after ``clk`` by no more than the hold slack of the paths from
+  ``clk`` and the scan inputs into ``apb_pclk`` registers, +17.0 ps at FF.
+  The tester's two channels and the chip's two test clock trees must keep
+  within that window.
+
+Release 1.1
+-----------
+
+Release 1.1 changes what the block does with a register write after a
+start, and nothing at its edge:
+
+- Ports, pins, pin order, outline, power grid and macros are release 1.0's,
+  and the sign-off's ``frozen`` check held the layout to the release 1.0
+  final DEF: 422 cells added, none removed, resized or moved (run 013).
+- Software: a start runs with ``BATCHES`` and the shift registers as they
+  stood when the start was accepted, and a later write takes effect at the
+  next start (:doc:`interface`). Software that wrote the registers only
+  while the tile was idle sees no change.
+- The timing views change, and the chip must time with the new ones. The
+  ``apb_pclk`` leaves 1 to 4 and 6 carry 38 more sinks, the worst hold is
+  now +7.5 ps on an APB input, and the SPEF now has the via resistances.
+- Scan chain 4 is 38 flip-flops longer, 1,020 against 982 to 983, which the
+  tester's patterns must follow.
+- The hand-off folder, ``build/fno_tile_eco/handoff/``, names release 1.1 in
+  its manifest.
 
 Not checked
 -----------

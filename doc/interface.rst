@@ -116,10 +116,18 @@ Starting a run
 --------------
 
 A write of 1 to ``START`` is accepted when ``READY`` is high, ``BUSY`` is low
-and ``BATCHES`` is not zero. An accepted start copies the shift registers and
-``BATCHES`` into the core, which raises ``busy`` within 16 ``clk`` cycles. The
-copy is taken when the core takes the start, so a register written while the
-tile is busy changes the next run, not this one.
+and ``BATCHES`` is not zero. The accepted start copies the shift registers and
+``BATCHES`` as they stand at that write, and the run uses that copy. The core
+raises ``busy`` within 16 ``clk`` cycles. The copy does not change until the
+core has taken it, because no other start is accepted before then, so a
+register written at any time after the start changes the next run, not this
+one. Reads return the value written last.
+
+Release 1.0 took the copy only when the core took the start, 3 to 4 ``clk``
+cycles after the accepting edge at the specified clocks, and later with
+``clk`` stopped or slow against ``apb_pclk``. A write in between reached the
+run, and ``BATCHES`` written to zero there left a run that never ended.
+Release 1.1 holds the copy on the APB side from the accepted write on.
 
 Any other start is dropped and sets ``DROPPED``. The cases are:
 
@@ -134,7 +142,8 @@ start request still high when the core      acknowledged without a run, ``DROPPE
 leaves reset
 core reset after the core took the start    the run ends, ``BUSY`` falls, ``DROPPED`` set
 but before the APB side saw it start        if the start was not yet seen running
-shift register written while busy           takes effect at the next start
+``BATCHES`` or a shift register written     takes effect at the next start, the run
+after an accepted start                     keeps the values it was started with
 start in the 2 to 3 APB cycles after        accepted on the old ``READY``, then reported
 ``rst_n`` falls                             dropped; no run starts
 ==========================================  ==============================================
@@ -168,7 +177,22 @@ synchronizer. ``test_mode`` bypasses both synchronizers.
 ``apb_presetn`` alone
     Returns the APB registers to their reset values and clears any pending
     start. ``apb_pready`` is low while it is asserted. A run in progress goes
-    on, and ``BUSY`` reads high in the first transfer after the reset.
+    on, and ``BUSY`` reads high in the first transfer after the reset. A
+    start accepted before the reset still runs, with the settings accepted
+    with it and not the reset values, unless ``clk`` is stopped: its request
+    stays up for at least one ``apb_pclk`` cycle, and the core takes it in
+    that time. Only a start that still waits for the previous acknowledge is
+    cleared. The held copy of the accepted settings has no reset.
+
+Stopped clocks
+    Either clock may be stopped between edges outside a reset. A start
+    accepted while ``clk`` is stopped is taken when ``clk`` runs again, with
+    the settings accepted with it. When the core has acknowledged a request
+    and ``apb_presetn`` then clears the APB side before it has seen the
+    acknowledge fall, which takes a stopped ``clk`` through that reset, the
+    next accepted start waits for the acknowledge to fall before its request
+    rises, and ``busy`` rises up to 34 ``clk`` cycles after ``clk`` runs
+    again, not 16.
 
 Minimum length
     ``rst_n`` must stay low for at least 6 ``apb_pclk`` cycles and 16 ``clk``

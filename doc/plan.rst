@@ -153,7 +153,11 @@ Clocks, resets and crossings
   delay and 2.5 ns of output delay leave nothing for logic in the 5 ns period.
 - A start crosses to ``clk`` as a four-phase request and acknowledge through
   two-flop synchronizers. The shift registers and the batch count are held
-  data, copied into the core domain when the core takes the request.
+  data. The accepted start copies them into the held settings (``held_*`` in
+  ``apb_regs``), and the core copies the held settings when it takes the
+  request. No start is accepted again until that handshake has ended, so the
+  held settings stand still from the request's rise to the core's copy,
+  whatever software writes meanwhile.
 - The core takes a request only after it has seen the synchronized request
   low since its own reset. A request that is already high when the core leaves
   reset is acknowledged without a run and reported as dropped.
@@ -365,5 +369,86 @@ RTL freeze
 The RTL is frozen at commit ``992d888``, the last commit that changed
 ``rtl/``. The full sign-off runs of the routed layout (runs 004 to 009 in
 ``runs/``) called for no RTL change. A later RTL change needs a reason from a
-report, a review or a failing test, and runs through the whole flow and the
-sign-off again.
+report, a review or a failing test.
+
+Release 1.1
+~~~~~~~~~~~
+
+The freeze was lifted once, for release 1.1, and for one change alone. The
+``settings`` run of the bench writes ``BATCHES`` and the shift registers
+between an accepted start and the core's copy, and it fails on release 1.0
+(run 013 in ``runs/``). A run then takes the values written after its start,
+and with ``BATCHES`` written to zero it never ends. The fix holds a copy of
+the settings on the APB side from the accepted start on. It is the smallest
+change that keeps the interface as it was, because a write after a start is
+neither refused nor delayed. Stalling such a write with ``apb_pready`` was
+the other choice, and it would hold the APB bus for as long as the core stays
+in reset.
+
+- ``apb_regs`` gains 38 flip-flops without reset: ``held_batches[7:0]``,
+  ``held_fwd_row_shift[4:0]``, ``held_fwd_col_shift[4:0]``,
+  ``held_inv_col_shift[4:0]``, ``held_inv_row_shift[4:0]``,
+  ``held_mix_shift[4:0]`` and ``held_out_shift[4:0]``. Each loads its
+  register on ``start_accept`` and holds otherwise. They need no reset,
+  because the core reads them only after an accepted start.
+- ``tile_ctrl``'s settings inputs come from ``held_*`` in place of ``reg_*``.
+  The RTL of ``tile_ctrl`` does not change.
+
+The change stands in ``eco/rtl.patch``, and ``rtl/`` stays at release 1.0, so
+that the flow's stages rebuild the release 1.0 layout. Make applies the patch
+to a copy in ``build/fno_tile_eco/src``. Synthesis builds the copy, guided by
+the choices of the release 1.0 build, so that units the change does not touch
+come out as they were built before. ``scripts/eco_patch.py`` compares the two
+synthesized netlists and writes ``eco/netlist.patch`` with the change list
+``eco/netlist_changes.txt``:
+
+- A register is changed when it is new, or when its next state reads other
+  registers or ports than before and computes another function on 4,096
+  random patterns. That gives the 38 held flip-flops and the 38 core copies
+  (``run_batches`` and ``cfg_*``) and nothing else.
+- A core copy computes its released function with ``reg_*`` read in place of
+  ``held_*``, so its released select stays, and only the pins that read the
+  register (through its inverter) are connected to the held one: 73 input
+  pins of the 38 ``AO32x1`` copy selects of ``tile_ctrl``.
+- The new cells are those of the held settings: 38 flip-flops, made scan
+  flip-flops (``SDFHx1``) in the layout, 38 ``AO32x1`` load selects, 41
+  inverters, one buffer and 6 gates (``AND3``, two ``OR2``, three ``OR4``)
+  that decode the accepted start again from the APB ports and registers,
+  124 cells in all. A released net is reused wherever it has the same
+  structure and its driver is still in the released layout.
+
+The equivalence check proves the patched layout against the resynthesized
+RTL, and the project's own equivalence check proves it against the RTL.
+
+ECO layout
+~~~~~~~~~~
+
+The ECO starts from the release 1.0 final database, which make rebuilds from
+the committed flow (its final DEF has the MD5 of run 011). ``flow/function_eco.tcl``
+applies the netlist patch to it:
+
+- The fill comes out. The final stage fills the rows again, and the rows
+  without a new cell get the same fill back, because a fill cell is named by
+  its row and site.
+- Each new cell starts at the centre of the released cells that it connects
+  to, and the legalizer places it in the nearest free sites. Every released
+  cell is locked meanwhile, so none moves.
+- A new flip-flop takes its clock and scan enable from the leaf nets of a
+  nearby released ``apb_pclk`` flip-flop, so the trees change only at their
+  leaves. A leaf takes new sinks up to 24 pins, and the leaves that clock a
+  chain's head take none, because the head's hold from its scan input port is
+  short.
+- A new flip-flop goes into the scan chain ahead of the nearest released
+  ``apb_pclk`` flip-flop that is not a chain's head. The chain's APB part
+  then still comes before its lockup latch.
+- Only the nets of new cells and the nets whose pins changed lose their wires
+  and are routed again, incrementally. The detailed router may still move a
+  few neighbouring wires while it clears its markers, and the sign-off's
+  ``frozen`` check counts every net whose wires differ.
+
+The flow's own ECO stage (``flow/eco.tcl``) then repairs slew and setup in
+the functional pass and gives the new crossings from ``apb_pclk`` to ``clk``
+their 40 ps of shift-mode hold, and the final stage fills the rows. Both
+scripts are release 1.0's, unchanged. Outline, ports, pins, power grid and
+macros are not touched, and the sign-off's ``frozen`` check holds the result
+to the release 1.0 layout.

@@ -25,8 +25,11 @@ arithmetically by ``+amp`` (default 2) and weight bytes by ``+wamp`` (default
 Top-level runs
 --------------
 
-The sign-off runs the first ten at 8 lanes. ``make lanes`` builds the same
-bench with ``FNO_LANES`` at 4 and 2 and runs the last two.
+The sign-off runs the first eleven at 8 lanes. ``make lanes`` builds the same
+bench with ``FNO_LANES`` at 4 and 2 and runs the last two. The ``settings``
+run came with release 1.1. It stands in ``eco/bench.patch``, which make
+applies to a copy of the bench beside the patched RTL, because ``tb/`` stays
+as release 1.0 had it.
 
 ============  ===================================================================
 Run           What it checks
@@ -54,6 +57,14 @@ tlast         wrong ``tlast`` on each input stream; data still used, error bits
               set and cleared by the next start
 withhold      batch 1 offered only after batch 0's last result
 rows          the row pattern, whose outputs are exactly half the inputs
+settings      ``BATCHES`` written to 0 and to 2, and every shift register
+              written, between an accepted start and the core's copy: once
+              with ``clk`` held right after the start, and once while the
+              start waits in ``launch`` after an APB reset that met a
+              refused request; each run must return its one batch bit-exact
+              with the values it was started with, ``busy`` must fall after
+              the last beat, and the registers must read back what was
+              written last
 lanes4        4 lanes, bit-exact, at most 1,024 cycles a plane
 lanes2        2 lanes, bit-exact, at most 2,048 cycles a plane
 ============  ===================================================================
@@ -61,7 +72,12 @@ lanes2        2 lanes, bit-exact, at most 2,048 cycles a plane
 Every run also checks the stream-hold properties on all four streams, that
 ``busy`` is high 16 cycles after an accepted start, rises only then and does
 not fall before the last result beat, that no beat is taken during a reset,
-and a watchdog of 50,000 cycles without progress. Verilator 5.046 rejects
+and a watchdog of 50,000 cycles without progress. The one exception is the
+start that the ``settings`` run accepts in ``launch``: it waits for the
+previous acknowledge to fall, and ``busy`` rose 24 cycles after ``clk`` was
+released, so the bench allows 34 cycles for that start alone (16, 3 for the
+acknowledge to fall and 2 ``apb_pclk`` periods). A held clock also has a
+watchdog of 200 ``apb_pclk`` cycles. Verilator 5.046 rejects
 ``##[m:n]``, ``until`` and the repetition operators, so the properties are
 written with ``$past``, ``$rose`` and counters.
 
@@ -91,6 +107,12 @@ caught. One mutant survives:
   start of the ten sign-off runs (178 starts) and of the 4- and 2-lane runs,
   and ``make premise-proof`` proves it on the RTL at 8 lanes for resets of at
   least the minimum length (see Premise assertions below).
+
+On release 1.1 (run 013) the same draw, with the ``settings`` run in the
+bench, again catches 29 of 30 and all 20 in control logic. Two of the
+control mutants lie in the changed logic (``start_accept`` stuck at 1 in the
+loads of ``held_fwd_col_shift`` and ``held_out_shift``), and the
+``settings`` run catches both.
 
 Two survivors of the same draw on earlier commits are now caught:
 
@@ -194,6 +216,64 @@ model, where ``out_done`` is free, and were not followed into the full
 design, so whether the premise itself fails under such resets is open. The
 proof covers 8 lanes only, and the 4- and 2-lane builds are not proved.
 
+Settings of an accepted start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 widens the harness in ``eco/proof.patch``, and
+``make eco-premise-proof`` runs it on the patched copy. Every APB input was
+already free, so the old model allowed writes of ``BATCHES`` and the shift
+registers at any time, but no property looked at them, and one invariant
+carried a run with a batch count of zero. Two things change:
+
+- The first flop of the acknowledge, busy, ready and request synchronizers
+  is replaced by a model that may take a change one edge late, steered by a
+  free input, so each crossing takes 2 or 3 edges independently of the
+  others. Without it the APB side always saw the acknowledge fall no later
+  than ``busy``, and ``launch`` was never set after an APB reset.
+- Ghost copies of the registers are taken at every accepted start. A start
+  is open from its accept until the core takes it, or until no request is
+  left on either side.
+
+The new task ``settings`` proves with ``abc pdr`` that no second start is
+accepted while one is open (``single_open_start``), that ``tile_ctrl``'s
+settings inputs equal the accepted copies while a start is open
+(``settings_held``), that every take belongs to an open start, that the
+batch count is never 0 at a take (``batches_at_take``), and that at
+``run_start`` the core's copies equal the accepted ones
+(``settings_copied``). ``settings_reach`` shows that the proof is not
+vacuous: five covers, a take after ``BATCHES`` written to 0, after the same
+write during ``launch``, and after a write of each shift register while the
+start was open, must each be reached, and are (48 to 52 steps, the
+``launch`` case at 141). The induction assumes ``batches_at_take`` as it
+assumes the handshake lemma, and carries three new invariants: every run's
+batch count is at least 1, ``busy`` is high only during a run, and while
+``busy`` is high beats are left or the final beat is on its way.
+
+On the release 1.0 RTL (``make eco-premise-proof-release``) ``settings``
+fails in a 44-step trace: START accepted with ``BATCHES`` at 1, ``BATCHES``
+written to 0 two APB edges later, and the take copies 0. A second trace
+shows an APB reset between accept and take returning ``OUT_SHIFT`` to its
+reset value before the copy, which the held settings of release 1.1, having
+no reset, do not.
+
+==============  =====================  ============================  ========
+Task            Engine                 Result on release 1.1         Run time
+==============  =====================  ============================  ========
+handshake       abc pdr                PASS                          11 s
+settings        abc pdr                PASS, 5 of 5                  64 s
+settings_reach  abc pdr                all 5 covers reached          33 s
+induction       smtbmc z3, depth 3     PASS, 66 helper invariants    10 min
+==============  =====================  ============================  ========
+
+That every accepted run ends is not proved: SBY's liveness mode needs a
+solver that is not installed. The proof gives every run a batch count of at
+least 1 and a beat count that falls by one a beat to the final beat, which
+then reaches ``busy``. That the datapath keeps issuing beats while the
+streams are served, and that ``apb_pclk`` runs so that the acknowledge
+falls, rests on the bench runs and on argument. The late-capture model is
+wider than a real synchronizer, since it lets a change made long before an
+edge be taken late, so the ``launch`` trace may not be reachable in silicon.
+
 Known weaknesses
 ----------------
 
@@ -206,10 +286,19 @@ Known weaknesses
   start state chosen on the command line.
 - The 4- and 2-lane runs are not part of the sign-off's bench, coverage or
   mutant checks, because the sign-off reads the RTL at its default lane count.
-- The premise proof's model lets ``BATCHES`` be written to 0 after a start
-  is accepted on the APB side and before the core takes it, a window of a
-  few APB cycles. Its invariants show that such a run never sends its last
-  beat, so ``busy`` would stay high until a core reset. :doc:`interface`
-  does not forbid that write, and the tile does not guard against it. No
-  bench run or trace of the full design has shown it at the real clock
-  ratio.
+- In release 1.0 a write of ``BATCHES`` or a shift register between an
+  accepted start and the core's copy reached the run, and ``BATCHES`` at 0
+  there left a run that never ended. Release 1.1 holds the accepted
+  settings, the ``settings`` run fails on release 1.0 and passes on 1.1,
+  and the proof above covers the window. At the real clock ratio the core
+  copies within about 2 ns of the accept, before the next APB write can
+  land, so the bench reaches the window only with ``clk`` held.
+- A start accepted in ``launch`` raises ``busy`` later than 16 ``clk``
+  cycles after the accept (24 cycles after ``clk`` was released in the
+  ``settings`` run), against the bound of the requirements. It needs the
+  previous acknowledge still high with nothing pending, which the bench
+  reaches only by holding a clock through an APB reset, and the model by
+  a late synchronizer capture. The bench allows 34 cycles for that start.
+- The unit benches in ``tests/unit`` run on the release 1.0 RTL. The
+  changed unit, ``apb_regs``, is covered in release 1.1 by the top-level
+  bench, the settings proof and the sign-off's mutants.

@@ -96,6 +96,12 @@ group has more than 4.5 ns of setup slack. At FF in shift mode the paths
 between the clocks have +33.7 ps of hold and the scan inputs +14.0 ps here;
 the sign-off's worst shift-mode hold is +7.9 ps, within ``clk``.
 
+These figures were taken without the platform's via resistances, and with
+the constraints read before the wires. Run 013 found both and mended the
+reports, which then gave the sign-off's slack at every functional endpoint
+of this layout, +8.9 ps on the scan input above, +15.7 ps on the broadcast
+and +16.9 ps into the SRAM pins.
+
 The project's checks
 --------------------
 

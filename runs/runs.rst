@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is in ps at the slow
 corner (setup) or the fast corner (hold); area is the standard-cell and macro
-area in um2.
+area in um2. The release 1.1 ECO routes only the nets that it changes, so it
+has no global-route overflow figure.
 
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
 Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Record
@@ -20,4 +21,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 010    2fe6445  timing      +8.7   0      +7.8    1 track   0      38,649  :doc:`010_shift_timing` (pass)
 011    f1991d9  sign-off    +8.9   0      +7.9    1 track   0      38,657  :doc:`011_closure_signoff` (pass)
 012    72d1cb2  release     +8.9   0      +7.9    1 track   0      38,657  :doc:`012_release` (pass)
+013    75289c0  ECO 1.1     +8.7   0      +7.5    --        0      38,700  :doc:`013_release_1_1_eco` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
