@@ -188,11 +188,11 @@ test-xcheck: $(XCHECK_VERILOG) $(CELL_MODELS)
 VIEW_FAULTS = lef corners sdc gds
 
 test-views: views
-	python3 tests/views/make_bad_views.py $(BUILD)/views $(BUILD)/tests/bad_views
-	! python3 scripts/check_views.py $(BUILD)/tests/bad_views > $(BUILD)/tests/bad_views.log 2>&1
+	python3 tests/views/make_bad_views.py $(SIGNED)/views $(SIGNED)/tests/bad_views
+	! python3 scripts/check_views.py $(SIGNED)/tests/bad_views > $(SIGNED)/tests/bad_views.log 2>&1
 	@caught=0; missed=0; \
 	for rule in $(VIEW_FAULTS); do \
-	  if grep -q "^FAIL $$rule:" $(BUILD)/tests/bad_views.log; then caught=$$((caught + 1)); \
+	  if grep -q "^FAIL $$rule:" $(SIGNED)/tests/bad_views.log; then caught=$$((caught + 1)); \
 	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
