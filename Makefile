@@ -203,7 +203,7 @@ eco-source: $(ECO_BUILD)/design.json $(ECO_BUILD)/release_design.json
 
 $(ECO_BUILD)/design.json $(ECO_RTL) &: eco/rtl.patch $(ECO_TEST_PATCHES) $(RTL) scripts/eco_design.py $(shell find tb tests models -type f) design.json
 	$(call eco_copy,$(ECO_SOURCE),eco/rtl.patch $(ECO_TEST_PATCHES))
-	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $@
+	python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_BUILD)/design.json
 
 $(ECO_BUILD)/release_design.json: $(ECO_TEST_PATCHES) $(RTL) scripts/eco_design.py $(shell find tb tests models -type f) design.json
 	$(call eco_copy,$(ECO_RELEASE_SOURCE),$(ECO_TEST_PATCHES))
