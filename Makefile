@@ -123,9 +123,11 @@ handoff: views
 # SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(SIGNED)/signoff_logs
-OWN_CHECKS = check-release-layout check-floorplan loop-report clock-report slvt-share scan-flush xcheck handoff
+# The sign-off reads the resynthesized netlist of release 1.1, which the layout stages do not need,
+# and test-eco-patch holds the committed netlist patch to it.
+OWN_CHECKS = check-release-layout test-eco-patch check-floorplan loop-report clock-report slvt-share scan-flush xcheck handoff
 
-signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO_BUILD)/design.json
+signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/fno_tile.v
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
