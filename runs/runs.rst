@@ -22,4 +22,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 011    f1991d9  sign-off    +8.9   0      +7.9    1 track   0      38,657  :doc:`011_closure_signoff` (pass)
 012    72d1cb2  release     +8.9   0      +7.9    1 track   0      38,657  :doc:`012_release` (pass)
 013    75289c0  ECO 1.1     +8.7   0      +7.5    --        0      38,700  :doc:`013_release_1_1_eco` (pass)
+014    3db46ec  release     +8.7   0      +7.5    --        0      38,700  :doc:`014_release_1_1` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
