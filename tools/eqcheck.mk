@@ -82,3 +82,8 @@ test-eqcheck: $(FINAL_JOB_INPUTS) $(EQCHECK_INPUTS)/fault.v tools/eqcheck/job.tc
 # The CI and the README name the proof by what it does.
 .PHONY: equivalence
 equivalence: eqcheck
+
+# The release 1.1 ECO's netlists against its patched RTL.
+.PHONY: equivalence-eco
+equivalence-eco:
+	$(MAKE) eqcheck EQCHECK_BUILD=$(ECO_BUILD) EQCHECK_RTL='$$(ECO_RTL)'
