@@ -49,7 +49,7 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) test-views
 	$(MAKE) equivalence
-	$(MAKE) equivalence EQCHECK_BUILD=$(ECO_BUILD) EQCHECK_RTL='$$(ECO_RTL)'
+	$(MAKE) equivalence-eco
 	$(MAKE) signoff-layout
 
 # LANE COUNTS
