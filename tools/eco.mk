@@ -39,16 +39,19 @@ $(ECO_BUILD)/final/fno_tile.odb $(ECO_BUILD)/final/fno_tile.def &: $(ECO_BUILD)/
 	grep -h "^final:" $(@D)/finish.log
 
 # VIEWS OF THE SIGNED LAYOUT
-# Each view is written in a session of its own, with only its corner read.
-$(SIGNED)/views/fno_tile.lef $(SIGNED)/views/fno_tile.v $(SIGNED)/views/fno_tile.spef &: $(SIGNED)/final/fno_tile.odb flow/views.tcl
+# Each view is written in a session of its own, with only its corner read, and with the constraints
+# of the signed release.
+SIGNED_VIEWS_SCRIPTS = flow/views_signed.tcl flow/views.tcl
+
+$(SIGNED)/views/fno_tile.lef $(SIGNED)/views/fno_tile.v $(SIGNED)/views/fno_tile.spef &: $(SIGNED)/final/fno_tile.odb $(SIGNED_VIEWS_SCRIPTS)
 	mkdir -p $(@D)
-	BUILD=$(SIGNED) THREADS=$(THREADS) VIEW=layout $(LAYOUT) -exit flow/views.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; false; }
+	BUILD=$(SIGNED) SDC_DIR=$(SIGNED_CONSTRAINTS) THREADS=$(THREADS) VIEW=layout $(LAYOUT) -exit flow/views_signed.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; false; }
 	grep -h "^views:" $(@D)/layout.log
 
-$(SIGNED)/views/fno_tile_%.lib: $(SIGNED)/views/model.sdc $(SIGNED)/views/fno_tile.spef flow/views.tcl
-	BUILD=$(SIGNED) THREADS=$(THREADS) VIEW=$* $(LAYOUT) -exit flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
+$(SIGNED)/views/fno_tile_%.lib: $(SIGNED)/views/model.sdc $(SIGNED)/views/fno_tile.spef $(SIGNED_VIEWS_SCRIPTS)
+	BUILD=$(SIGNED) SDC_DIR=$(SIGNED_CONSTRAINTS) THREADS=$(THREADS) VIEW=$* $(LAYOUT) -exit flow/views_signed.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
 	grep -h "^views:" $(@D)/$*.log
 
-$(SIGNED)/views/fno_tile_%.sdc: constraints/fno_tile_%.sdc $(SIGNED)/views/fno_tile.spef flow/views.tcl
-	BUILD=$(SIGNED) THREADS=$(THREADS) VIEW=$* $(LAYOUT) -exit flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
+$(SIGNED)/views/fno_tile_%.sdc: $(SIGNED_CONSTRAINTS)/fno_tile_%.sdc $(SIGNED)/views/fno_tile.spef $(SIGNED_VIEWS_SCRIPTS)
+	BUILD=$(SIGNED) SDC_DIR=$(SIGNED_CONSTRAINTS) THREADS=$(THREADS) VIEW=$* $(LAYOUT) -exit flow/views_signed.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
 	grep -h "^views:" $(@D)/$*.log

@@ -87,3 +87,8 @@ equivalence: eqcheck
 .PHONY: equivalence-eco
 equivalence-eco:
 	$(MAKE) eqcheck EQCHECK_BUILD=$(ECO_BUILD) EQCHECK_RTL='$$(ECO_RTL)'
+
+# The release 1.2 ECO's netlists against its RTL.
+.PHONY: equivalence-eco12
+equivalence-eco12:
+	$(MAKE) eqcheck EQCHECK_BUILD=$(ECO12_BUILD) EQCHECK_RTL='$$(ECO12_RTL)'
