@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_source.tcl
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
 
@@ -439,30 +440,6 @@ proc chain_sinks {net} {
   return $found
 }
 
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set cell [$iterm getInst]
-        foreach input [$cell getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
-            set next [$input getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  return unknown
-}
-
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -484,6 +461,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set clock ""
   set last_flop NULL
   set latched 0
+  set unclocked 0
   while 1 {
     set sinks [chain_sinks $net]
     if {[llength $sinks] != 1} {
@@ -508,7 +486,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     lappend chained $object
     incr length
-    set next_clock [clock_port $object]
+    set next_clock [clock_source $object]
+    if {$next_clock eq "unknown" && !$unclocked} {
+      lappend problems "unknown clock at [$object getName]"
+      set unclocked 1
+    }
     if {$clock ne "" && $next_clock ne $clock} {
       if {!($clock eq "apb_pclk" && $next_clock eq "clk" && $latched)} {
         lappend problems "crosses from $clock to $next_clock at [$object getName] [expr {$latched ? "" : "without a lockup latch"}]"

@@ -1,8 +1,10 @@
 .PHONY: loop-report loop-report-slow loop-report-fast path-report path-report-slow-func \
   path-report-fast-func path-report-slow-shift path-report-fast-shift test-path-report \
   slvt-share clock-report clock-report-slow \
-  clock-report-typical clock-report-fast scan-flush xcheck xcheck-stopped xcheck-clocked test-checks \
-  test-loop-report test-slvt-share test-clock-report test-scan-flush test-xcheck test-views
+  clock-report-typical clock-report-fast skew-timing skew-timing-early-slow skew-timing-early-fast \
+  skew-timing-late-slow skew-timing-late-fast skew-timing-release scan-flush scan-flush-held scan-flush-held-release xcheck \
+  xcheck-stopped xcheck-clocked test-checks test-loop-report test-slvt-share test-clock-report \
+  test-scan-flush test-clock-source test-xcheck test-views
 
 # CHECK INPUTS
 # Each check reads the latest layout that the flow has written, or the synthesized netlist before
@@ -19,6 +21,8 @@ CLOCK_LAYOUT ?= $(or $(call latest_layout,final eco route cts),$(BUILD)/cts/fno_
 CLOCK_SPEF ?= $(call layout_spef,$(CLOCK_LAYOUT))
 SCAN_LAYOUT ?= $(or $(call latest_layout,final eco route cts place),$(BUILD)/place/fno_tile.def)
 SCAN_SEED ?= 1
+# The signed release 1.1 layout, whose APB flip-flops take apb_pclk in every mode.
+RELEASE_1_1_LAYOUT ?= $(ECO_BUILD)/final/fno_tile.def
 XCHECK_NETLIST ?= $(BUILD)/synth/fno_tile.v
 XCHECK_SEED ?= 1
 
@@ -66,7 +70,9 @@ slvt-share: $(SLVT_DESIGN)
 	python3 scripts/slvt_share.py $(SLVT_DESIGN)
 
 # CLOCK TREE
-# Slew is judged at every corner, and the SRAM clock lead at the fast corner.
+# Slew is judged at every corner, and the SRAM clock lead at the fast corner. The shift section
+# times SHIFT_SDC (the shift constraints by default) and reports the APB lead and the hold margins
+# of the crossings. It fails the report only when it can't be computed.
 CLOCK_CORNERS = slow typical fast
 
 clock-report: $(CLOCK_CORNERS:%=clock-report-%)
@@ -76,6 +82,62 @@ $(CLOCK_CORNERS:%=clock-report-%): clock-report-%: $(CLOCK_LAYOUT)
 	LAYOUT=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) CORNER=$* REPORT=$(CHECKS)/clock_$*.rpt \
 	  openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS)/clock_$*.log 2>&1; \
 	  $(call verdict,^clock report:,$(CHECKS)/clock_$*.log)
+
+# SKEWED SHIFT TIMING
+# Shift mode is timed with the apb_pclk pin 60 ps ahead of clk (early) and 30 ps behind it (late),
+# at both corners, and every run must pass.
+SKEW_LAYOUT ?= $(CLOCK_LAYOUT)
+SKEW_SPEF ?= $(call layout_spef,$(SKEW_LAYOUT))
+SKEW_SDC ?= constraints/fno_tile_shift.sdc
+SKEW_RUNS = early-slow early-fast late-slow late-fast
+SKEW_PS_early = -60
+SKEW_PS_late = 30
+
+# Arguments: the layout, its SPEF, the constraints, the corner, the skew and the report without suffix.
+skew_run = LAYOUT=$(1) SPEF=$(2) SDC=$(3) CORNER=$(4) SKEW_PS=$(5) REPORT=$(6).rpt \
+  openroad -no_init -exit scripts/skew_timing.tcl > $(6).log 2>&1
+
+skew-timing: $(SKEW_RUNS:%=skew-timing-%)
+
+$(SKEW_RUNS:%=skew-timing-%): skew-timing-%: $(SKEW_LAYOUT) $(SKEW_SDC)
+	@mkdir -p $(CHECKS)
+	$(call skew_run,$(SKEW_LAYOUT),$(SKEW_SPEF),$(SKEW_SDC),$(lastword $(subst -, ,$*)),$(SKEW_PS_$(firstword $(subst -, ,$*))),$(CHECKS)/skew_$*); \
+	  $(call verdict,^skew timing:,$(CHECKS)/skew_$*.log)
+
+# The release 1.1 layout has a tree for each clock pin in shift mode, so it must fail on hold in
+# both settings: early on paths from apb_pclk registers into clk, late on paths into apb_pclk
+# registers. Each run must end with a verdict, none may miss setup, and every hold miss must be on
+# its setting's side. The fast corner must fail in both settings, and the slow corner may pass.
+SKEW_RELEASE_LAYOUT ?= $(RELEASE_1_1_LAYOUT)
+SKEW_RELEASE_SPEF ?= $(call layout_spef,$(SKEW_RELEASE_LAYOUT))
+SKEW_RELEASE = $(CHECKS)/skew_release
+SKEW_SIDE_early = from apb_pclk registers to clk,
+SKEW_SIDE_late = to apb_pclk,
+
+skew-timing-release: $(SKEW_RELEASE_LAYOUT)
+	@mkdir -p $(SKEW_RELEASE)
+	@failed=0; \
+	for run in $(SKEW_RUNS); do \
+	  corner=$${run#*-}; log=$(SKEW_RELEASE)/skew_$$run.log; \
+	  case $$run in \
+	    early-*) skew=$(SKEW_PS_early); side="$(SKEW_SIDE_early)" ;; \
+	    *) skew=$(SKEW_PS_late); side="$(SKEW_SIDE_late)" ;; \
+	  esac; \
+	  $(call skew_run,$<,$(SKEW_RELEASE_SPEF),constraints/fno_tile_shift.sdc,$$corner,$$skew,$(SKEW_RELEASE)/skew_$$run); \
+	  grep -h "^skew timing: \(PASS\|FAIL\|hold misses\|setup misses\)" $$log; \
+	  if ! grep -q "^skew timing: \(PASS\|FAIL\) " $$log; then \
+	    echo "skew-timing-release: $$run ended without a verdict"; tail -5 $$log; failed=1; \
+	  elif grep -q "^skew timing: setup misses" $$log; then \
+	    echo "skew-timing-release: $$run misses setup"; failed=1; \
+	  elif grep "^skew timing: hold misses" $$log | grep -q -v -F "$$side"; then \
+	    echo "skew-timing-release: $$run misses hold on paths other than those $$side"; failed=1; \
+	  elif test $$corner = fast && ! { grep -q "^skew timing: FAIL fast" $$log \
+	    && grep "^skew timing: hold misses" $$log | grep -q -F "$$side"; }; then \
+	    echo "skew-timing-release: $$run does not fail on hold $$side"; failed=1; \
+	  fi; \
+	done; \
+	if test $$failed -eq 0; then echo "skew-timing-release: fails on the release 1.1 layout as expected"; fi; \
+	test $$failed -eq 0
 
 # CELL MODELS
 # RVT cells take the kit's models, LVT and SLVT cells models made from Liberty.
@@ -91,8 +153,8 @@ $(CELL_MODELS): tests/scan/cell_models.tcl
 
 # SCAN FLUSH
 # The chains are traced in the layout, which is then simulated in shift mode. Arguments: the
-# layout and the folder of the run.
-define scan_flush
+# layout and the folder of the run, and for a flush the bench's extra plusargs.
+define scan_build
 	@mkdir -p $(2)
 	LAYOUT=$(1) NETLIST=$(2)/fno_tile.v CHAINS=$(2)/chains.svh \
 	  openroad -no_init -exit tests/scan/trace_chains.tcl > $(2)/trace.log 2>&1 || { tail -5 $(2)/trace.log; false; }
@@ -101,12 +163,69 @@ define scan_flush
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -I$(2) -Mdir $(2)/obj \
 	  $(KIT_MODELS) $(CELL_MODELS) $(SRAM_MODELS) $(2)/fno_tile.v tests/scan/scan_tb.sv \
 	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; false; }
-	$(2)/obj/Vscan_tb +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) +seed=$(SCAN_SEED) \
-	  > $(2)/flush.log 2>&1; $(call verdict,scan flush:,$(2)/flush.log)
+endef
+
+SCAN_RUN = +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) +seed=$(SCAN_SEED)
+
+define scan_flush
+$(call scan_build,$(1),$(2))
+	$(2)/obj/Vscan_tb $(SCAN_RUN) $(3) > $(2)/flush.log 2>&1; $(call verdict,scan flush:,$(2)/flush.log)
 endef
 
 scan-flush: $(SCAN_LAYOUT) $(CELL_MODELS)
 	$(call scan_flush,$(SCAN_LAYOUT),$(CHECKS)/scan)
+
+# With the test clock select, clk clocks the APB flip-flops in test mode, so every chain must shift
+# with apb_pclk held low.
+scan-flush-held: $(SCAN_LAYOUT) $(CELL_MODELS)
+	$(call scan_flush,$(SCAN_LAYOUT),$(CHECKS)/scan_held,+apb_pclk_held)
+
+# Without the select the same flush must fail on exactly the chains that hold APB flip-flops, each
+# on wrong bits and not on a broken trace, while every other chain passes. A crash, a missing
+# verdict or any other failure does not count.
+SCAN_HELD_FAILING = 3 4
+SCAN_HELD_RELEASE = $(CHECKS)/scan_held_release
+
+scan-flush-held-release: $(RELEASE_1_1_LAYOUT) $(CELL_MODELS)
+	$(call scan_build,$(RELEASE_1_1_LAYOUT),$(SCAN_HELD_RELEASE))
+	@log=$(SCAN_HELD_RELEASE)/flush.log; rm -f $$log; \
+	$(SCAN_HELD_RELEASE)/obj/Vscan_tb $(SCAN_RUN) +apb_pclk_held > $$log 2>&1; status=$$?; \
+	failed=$$(sed -n 's/^scan chain *\([0-9]*\): FAIL, [0-9]* flops, [1-9][0-9]* of [0-9]* bits wrong from cycle [0-9]*$$/\1/p' $$log | xargs); \
+	passed=$$(grep -c "^scan chain *[0-9]*: pass, [0-9]* flops, [0-9]* bits checked$$" $$log); \
+	if test $$status -ne 0 && test "$$failed" = "$(SCAN_HELD_FAILING)" \
+	  && test $$(grep -c "^scan chain *[0-9]*: FAIL" $$log) -eq $(words $(SCAN_HELD_FAILING)) \
+	  && test $$passed -eq $$((16 - $(words $(SCAN_HELD_FAILING)))) \
+	  && grep -q "%Fatal: .*: scan flush: FAIL $(words $(SCAN_HELD_FAILING)) of 16 chains, 0 of [0-9]* scan flops on no traced chain$$" $$log; then \
+	  echo "scan-flush-held-release: fails on the release 1.1 layout as expected"; grep "FAIL" $$log; \
+	else echo "scan-flush-held-release: the expected failure was not seen (see $$log)"; tail -5 $$log; exit 1; fi
+
+# CLOCK SOURCE
+# A copy of the release 1.1 layout gets the test clock select at the root of the apb_pclk tree. The
+# floorplan check must pass every chain on it, which reads chains 3 and 4 as crossing from apb_pclk
+# to clk through their lockup latches. Where the select has no live input, or two, it must fail
+# exactly those two chains on an unknown clock.
+CLOCK_SOURCE_DIR = $(BAD)/clock_source
+CLOCK_SOURCE_FAULTS = select_no_live select_two_live
+
+test-clock-source: $(RELEASE_1_1_LAYOUT)
+	@mkdir -p $(CLOCK_SOURCE_DIR)
+	LAYOUT=$< PLANTED=$(CLOCK_SOURCE_DIR) openroad -no_init -exit tests/floorplan/make_select_layout.tcl \
+	  > $(CLOCK_SOURCE_DIR)/make_select_layout.log 2>&1 || { tail -5 $(CLOCK_SOURCE_DIR)/make_select_layout.log; false; }
+	grep -h "^select layout:" $(CLOCK_SOURCE_DIR)/make_select_layout.log
+	PLACED_DEF=$(CLOCK_SOURCE_DIR)/select.def $(CHECK_FLOORPLAN) > $(CLOCK_SOURCE_DIR)/select.log 2>&1; \
+	log=$(CLOCK_SOURCE_DIR)/select.log; grep -h "scan_chain: chain [34],\|^floorplan check" $$log; \
+	test $$(grep -c "^PASS scan_chain: chain [0-9]*, [0-9]* flops$$" $$log) -eq 16 \
+	  && ! grep -q "^FAIL scan_chain" $$log
+	for layout in $(CLOCK_SOURCE_FAULTS); do \
+	  log=$(CLOCK_SOURCE_DIR)/$$layout.log; \
+	  if PLACED_DEF=$(CLOCK_SOURCE_DIR)/$$layout.def $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    echo "floorplan check passed on $$layout"; exit 1; \
+	  fi; \
+	  grep -h "^FAIL scan_chain" $$log | cut -c1-160; \
+	  test $$(grep -c "^FAIL scan_chain: chain [34], [0-9]* flops, unknown clock at " $$log) -eq 2 \
+	    && test $$(grep -c "^FAIL scan_chain" $$log) -eq 2 \
+	    && test $$(grep -c "^PASS scan_chain" $$log) -eq 14 || exit 1; \
+	done
 
 # FOUR-STATE RESET
 # A layout is written out as a netlist first. The stopped case holds both resets low with the
@@ -154,6 +273,8 @@ test-slvt-share: $(SLVT_DESIGN)
 	! python3 scripts/slvt_share.py $(BAD)/slvt_heavy$(suffix $<) > $(BAD)/slvt_heavy.log 2>&1
 	grep -h "^slvt share: FAIL .* limit" $(BAD)/slvt_heavy.log
 
+# The last case gives the functional constraints as the shift ones. They have no hold check between
+# the clocks, so the shift section has no path for its margins.
 test-clock-report: $(CLOCK_LAYOUT)
 	@mkdir -p $(BAD)
 	LAYOUT=$< BAD_LAYOUT=$(BAD)/bad_clock.def openroad -no_init -exit tests/clock/make_bad_clock.tcl \
@@ -164,6 +285,9 @@ test-clock-report: $(CLOCK_LAYOUT)
 	! LAYOUT=$(BAD)/bad_clock.def CORNER=fast REPORT=$(BAD)/clock_fast.rpt \
 	  openroad -no_init -exit scripts/clock_report.tcl > $(BAD)/clock_fast.log 2>&1
 	grep -h "^clock report: FAIL fast, SRAM lead" $(BAD)/clock_fast.log
+	! LAYOUT=$< SPEF=$(CLOCK_SPEF) SHIFT_SDC=constraints/fno_tile_func.sdc CORNER=fast REPORT=$(BAD)/clock_no_shift.rpt \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(BAD)/clock_no_shift.log 2>&1
+	grep -h "^clock report: FAIL fast, no shift section (no hold path for the early margin" $(BAD)/clock_no_shift.log
 
 test-scan-flush: $(SCAN_LAYOUT) $(CELL_MODELS)
 	@mkdir -p $(BAD)/scan

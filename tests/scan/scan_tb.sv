@@ -7,7 +7,8 @@ module scan_tb;
   `include "chains.svh"
 
   // SHIFT MODE
-  // The tester runs both clock ports in phase at the shift rate.
+  // The tester runs both clock ports in phase at the shift rate. With +apb_pclk_held it holds
+  // apb_pclk low and shifts with clk alone.
   localparam real PERIOD_NS = 10.0;
   localparam int TAIL_CYCLES = 64;
   localparam int REPORT_LIMIT = 4;
@@ -83,13 +84,18 @@ module scan_tb;
   );
 
   // CLOCKS
+  bit apb_pclk_held;
+
   initial begin
+    apb_pclk_held = $test$plusargs("apb_pclk_held");
     clk = 1'b0;
     apb_pclk = 1'b0;
     forever begin
       #(PERIOD_NS / 2.0);
       clk = ~clk;
-      apb_pclk = ~apb_pclk;
+      if (!apb_pclk_held) begin
+        apb_pclk = ~apb_pclk;
+      end
     end
   end
 
@@ -115,9 +121,13 @@ module scan_tb;
     int chained;
     int failed;
     logic expected;
+    string broken;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if ($test$plusargs("apb_pclk_held")) begin
+      $display("scan flush: apb_pclk held low, clk alone shifts");
     end
     if (CHAIN_COUNT != 16) begin
       $fatal(1, "scan flush: FAIL the netlist has %0d chains, not 16", CHAIN_COUNT);
@@ -171,9 +181,10 @@ module scan_tb;
       if (!CHAIN_TRACED[chain] || CHAIN_LENGTH[chain] == 0 || checked[chain] < TAIL_CYCLES
           || mismatches[chain] != 0) begin
         failed++;
+        // A string variable, so that the simulator does not pad the empty note with spaces.
+        broken = CHAIN_TRACED[chain] ? "" : " (broken)";
         $display("scan chain %2d: FAIL, %0d flops%s, %0d of %0d bits wrong from cycle %0d", chain,
-          CHAIN_LENGTH[chain], CHAIN_TRACED[chain] ? "" : " (broken)", mismatches[chain],
-          checked[chain], first_mismatch[chain]);
+          CHAIN_LENGTH[chain], broken, mismatches[chain], checked[chain], first_mismatch[chain]);
       end else begin
         $display("scan chain %2d: pass, %0d flops, %0d bits checked", chain, CHAIN_LENGTH[chain],
           checked[chain]);
