@@ -1,10 +1,14 @@
 BUILD = build/fno_tile
 ECO_BUILD = build/fno_tile_eco
-# The layout that is signed off and handed over. Release 1.1 is a functional ECO on the release 1.0
-# layout, which the flow's stages rebuild in $(BUILD).
-SIGNED = $(ECO_BUILD)
-RELEASE = 1.1
-SIGNOFF_CONFIG = signoff/fno_tile_eco.toml
+ECO12_BUILD = build/fno_tile_eco12
+ECO12_CONSTRAINTS = constraints/release_1.2
+# The layout that is signed off and handed over, with its constraints. Release 1.1 is a functional
+# ECO on the release 1.0 layout, which the flow's stages rebuild in $(BUILD), and release 1.2 puts a
+# test clock select into the release 1.1 layout.
+SIGNED = $(ECO12_BUILD)
+SIGNED_CONSTRAINTS = $(ECO12_CONSTRAINTS)
+RELEASE = 1.2
+SIGNOFF_CONFIG = signoff/fno_tile_eco12.toml
 THREADS = 4
 LANES = 8
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -93,7 +97,7 @@ $(SIGNED)/views/fno_tile.gds: $(SIGNED)/final/fno_tile.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SIGNED)/views/model.sdc: constraints/fno_tile_func.sdc
+$(SIGNED)/views/model.sdc: $(SIGNED_CONSTRAINTS)/fno_tile_func.sdc
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
@@ -101,7 +105,9 @@ $(SIGNED)/views/model.sdc: constraints/fno_tile_func.sdc
 SIGNED_CHECKS = CHECKS=$(SIGNED)/checks LOOP_NETLIST=$(SIGNED)/final/fno_tile.def \
   SLVT_DESIGN=$(SIGNED)/final/fno_tile.def CLOCK_LAYOUT=$(SIGNED)/final/fno_tile.def \
   SCAN_LAYOUT=$(SIGNED)/final/fno_tile.def XCHECK_NETLIST=$(SIGNED)/final/fno_tile.def \
-  FLOORPLAN_LAYOUT=$(SIGNED)/final/fno_tile.def
+  FLOORPLAN_LAYOUT=$(SIGNED)/final/fno_tile.def SKEW_LAYOUT=$(SIGNED)/final/fno_tile.def \
+  SDC=$(SIGNED_CONSTRAINTS)/fno_tile_func.sdc SHIFT_SDC=$(SIGNED_CONSTRAINTS)/fno_tile_shift.sdc \
+  SKEW_SDC=$(SIGNED_CONSTRAINTS)/fno_tile_shift.sdc
 
 # HAND-OFF
 # The views, the loop report at both corners and a manifest of their checksums and commit.
@@ -118,16 +124,20 @@ handoff: views
 	python3 scripts/manifest.py $(HANDOFF) $(RELEASE)
 
 # SIGN-OFF
-# The release 1.0 layout is rebuilt to GDS and the ECO applied to it. The sign-off command runs on
-# the result, then the project's own checks, and each prints one line. Any failure fails the target.
+# The release 1.0 layout is rebuilt to GDS and the ECOs of releases 1.1 and 1.2 applied to it. The
+# sign-off command runs on the result, then the project's own checks, and each prints one line. Any
+# failure fails the target.
 # SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(SIGNED)/signoff_logs
-# The sign-off reads the resynthesized netlist of release 1.1, which the layout stages do not need,
-# and test-eco-patch holds the committed netlist patch to it.
-OWN_CHECKS = check-release-layout test-eco-patch check-floorplan loop-report clock-report slvt-share scan-flush xcheck handoff
+# The sign-off reads the resynthesized netlist of release 1.2, which the layout stages do not need.
+# test-eco-patch holds release 1.1's committed netlist patch to a new generation. The scan flush
+# runs with both clocks and with apb_pclk held low, and the skewed shift timing with apb_pclk 60 ps
+# ahead of clk and 30 ps behind it.
+OWN_CHECKS = check-release-layout check-release-1.1-layout test-eco-patch check-floorplan loop-report clock-report \
+  slvt-share scan-flush scan-flush-held skew-timing xcheck handoff
 
-signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/fno_tile.v
+signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO12_BUILD)/design.json $(ECO12_BUILD)/synth/fno_tile.v
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
@@ -239,6 +249,42 @@ test-eco-patch: $(ECO_BUILD)/patch/netlist.patch
 	cmp $< eco/netlist.patch
 	cmp $(ECO_BUILD)/patch/netlist_changes.txt eco/netlist_changes.txt
 	@echo "test-eco-patch: the committed patch is the one generated"
+
+# RELEASE 1.1 LAYOUT
+# Release 1.2 starts from the release 1.1 final layout, which the ECO above rebuilds. Its DEF must be
+# the one that release 1.1 signed off (run 013).
+.PHONY: check-release-1.1-layout
+check-release-1.1-layout: $(ECO_BUILD)/final/fno_tile.def
+	md5sum -c eco/release_1.1_final_def.md5
+
+# RELEASE 1.2 ECO
+# A test clock select at the root of the APB tree hands clk to the APB registers in test mode. The
+# RTL and test changes of release 1.2 are patches in eco/release_1.2, applied to a copy on top of
+# those of release 1.1. A second copy takes the test changes alone, on the release 1.1 RTL.
+ECO12_PATCH_DIR = eco/release_1.2
+ECO12_RTL_PATCH = $(ECO12_PATCH_DIR)/rtl.patch
+ECO12_TEST_PATCHES = $(filter-out $(ECO12_RTL_PATCH),$(sort $(wildcard $(ECO12_PATCH_DIR)/*.patch)))
+ECO12_SOURCE = $(ECO12_BUILD)/src
+ECO12_RELEASE_SOURCE = $(ECO12_BUILD)/release_src
+ECO12_RTL = $(addprefix $(ECO12_SOURCE)/,$(RTL) rtl/apb_clock_select.sv)
+ECO12_COPY_INPUTS = eco/rtl.patch $(ECO_TEST_PATCHES) $(ECO12_TEST_PATCHES) $(RTL) scripts/eco_design.py \
+  $(shell find tb tests models -type f) design.json
+
+.PHONY: eco12-source
+eco12-source: $(ECO12_BUILD)/design.json $(ECO12_BUILD)/release_design.json
+
+$(ECO12_BUILD)/design.json $(ECO12_RTL) &: $(ECO12_RTL_PATCH) $(ECO12_COPY_INPUTS)
+	$(call eco_copy,$(ECO12_SOURCE),eco/rtl.patch $(ECO_TEST_PATCHES) $(ECO12_RTL_PATCH) $(ECO12_TEST_PATCHES))
+	python3 scripts/eco_design.py $(ECO12_SOURCE)/design.json $(ECO12_BUILD)/design.json
+
+$(ECO12_BUILD)/release_design.json: $(ECO12_COPY_INPUTS)
+	$(call eco_copy,$(ECO12_RELEASE_SOURCE),eco/rtl.patch $(ECO_TEST_PATCHES) $(ECO12_TEST_PATCHES))
+	python3 scripts/eco_design.py $(ECO12_RELEASE_SOURCE)/design.json $@
+
+include tools/eco12.mk
+
+.PHONY: eco12-layout
+eco12-layout: check-release-layout check-release-1.1-layout $(ECO12_BUILD)/final/fno_tile.gds $(ECO12_BUILD)/final/fno_tile.png
 
 # TESTS
 include tests/unit/unit.mk

@@ -6,37 +6,40 @@ test-model:
 	python3 model/check_float.py
 
 # The expected outputs are committed; this fails when one is missing or stale, for the runs of
-# either release.
-test-cases: $(ECO_BUILD)/design.json
+# every release.
+test-cases: $(ECO_BUILD)/design.json $(ECO12_BUILD)/design.json
 	python3 tests/cases/gen_cases.py --check
-	python3 tests/cases/gen_cases.py --check --design $(ECO_BUILD)/design.json --config $(SIGNOFF_CONFIG)
+	python3 tests/cases/gen_cases.py --check --design $(ECO_BUILD)/design.json --config signoff/fno_tile_eco.toml
+	python3 tests/cases/gen_cases.py --check --design $(ECO12_BUILD)/design.json --config $(SIGNOFF_CONFIG)
 
 # SIGN-OFF GROUPS
-# On the signed design, release 1.1: the patched RTL and bench, and the ECO'd layout. The early check
-# reads the layout that the ECO's patch stage placed and routed.
+# On the signed design, release 1.2: the patched RTL and bench, and the ECO'd layout. The early check
+# reads the layout that the select stage placed and routed.
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
-signoff-function: $(ECO_BUILD)/design.json
+signoff-function: $(ECO12_BUILD)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
-signoff-early: $(ECO_BUILD)/route/fno_tile.def
-	signoff run $(SIGNOFF_CONFIG) --early $(ECO_BUILD)/route/fno_tile.def
+signoff-early: $(ECO12_BUILD)/route/fno_tile.def
+	signoff run $(SIGNOFF_CONFIG) --early $(ECO12_BUILD)/route/fno_tile.def
 
 # Router markers and negative slack on the routed layout fail unless signoff/pending lists them.
 signoff-layout: $(SIGNED)/final/fno_tile.def $(SIGNED)/final/fno_tile.gds
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
 
 # CONTINUOUS INTEGRATION
-# The release 1.0 flow runs to its final layout, and the ECO of release 1.1 on it. The sign-off
-# groups, the bench's own builds and the checks of the views judge release 1.1. The new bench run
-# must fail on the release 1.0 RTL.
+# The release 1.0 flow runs to its final layout, the ECO of release 1.1 on it, and that of release
+# 1.2 on the result. The sign-off groups, the bench's own builds and the checks of the views judge
+# release 1.2. Each release's new tests must fail on the release before it.
 ci:
 	$(MAKE) test-model
 	$(MAKE) eco-source
+	$(MAKE) eco12-source
 	$(MAKE) test-cases
 	$(MAKE) -j8 unit
 	$(MAKE) signoff-function
 	$(MAKE) eco-bench-release
+	$(MAKE) eco12-bench-release
 	$(MAKE) test-premises
 	$(MAKE) -j3 lanes premises
 	$(MAKE) place
@@ -45,11 +48,17 @@ ci:
 	$(MAKE) check-release-layout
 	$(MAKE) test-eco-patch
 	$(MAKE) eco-layout
+	$(MAKE) check-release-1.1-layout
+	$(MAKE) scan-flush-held-release
+	$(MAKE) eco12-layout
+	$(MAKE) scan-flush-held SCAN_LAYOUT=$(SIGNED)/final/fno_tile.def CHECKS=$(SIGNED)/checks
 	$(MAKE) test-floorplan-wires
+	$(MAKE) test-clock-source
 	$(MAKE) signoff-early
 	$(MAKE) test-views
 	$(MAKE) equivalence
 	$(MAKE) equivalence-eco
+	$(MAKE) equivalence-eco12
 	$(MAKE) signoff-layout
 
 # LANE COUNTS
@@ -57,9 +66,11 @@ ci:
 # bench with FNO_LANES set and run here.
 LANE_BUILD = build/lanes
 # The bench and RTL of the signed design, from its design description.
-BENCH_DESIGN = $(ECO_BUILD)/design.json
+BENCH_DESIGN = $(ECO12_BUILD)/design.json
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
 BENCH_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
+# The cell models of the patched copy, which has models of the select's cells too.
+BENCH_MODELS = $(dir $(BENCH_DESIGN))src/models
 
 PREMISES = tests/premises/fno_tile_premises.sv tests/premises/premises_bind.sv
 
@@ -68,10 +79,10 @@ define build_bench
 	mkdir -p $(@D)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique -DFNO_LANES=$(1) --Mdir $(@D) --top-module fno_tile_tb -o bench \
-	  models/*.sv $(BENCH_RTL) $(PREMISES) $(BENCH_TB) > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
+	  $(BENCH_MODELS)/*.sv $(BENCH_RTL) $(PREMISES) $(BENCH_TB) > $(@D).build.log 2>&1 || { tail -20 $(@D).build.log; false; }
 endef
 
-$(LANE_BUILD)/lanes%/bench: $(BENCH_DESIGN) models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
+$(LANE_BUILD)/lanes%/bench: $(BENCH_DESIGN) $(PREMISES)
 	$(call build_bench,$*)
 
 LANE_PLUSARGS = python3 -c "import json; print([e['plusargs'] for e in json.load(open('tests/lane_runs.json')) if e['lanes'] == $*][0])"
@@ -93,7 +104,7 @@ lanes: lanes-4 lanes-2
 PREMISE_BUILD = build/premises
 PREMISE_RUNS = python3 -c "import json; [print(p) for p in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']]"
 
-$(PREMISE_BUILD)/bench/bench: $(BENCH_DESIGN) models/ICGx1_ASAP7_75t_L.sv $(PREMISES)
+$(PREMISE_BUILD)/bench/bench: $(BENCH_DESIGN) $(PREMISES)
 	$(call build_bench,8)
 
 .PHONY: premises test-premises
