@@ -81,11 +81,14 @@ puts "select_hold: [dict size $apb_sinks] sinks behind the select"
 # is a fault of the select stage, and stops the stage. The extracted wires stay in use: estimates
 # from global routing missed one of the two short endpoints, and a net that a buffer splits keeps
 # only its pin loads until it is routed.
+# In shift mode the paths into the APB registers from clk and its ports keep the 17 ps that
+# release 1.1 allowed apb_pclk behind clk, so that the select takes no hold margin from them.
+set late_margin [expr {$mode eq "shift" ? 17.0 : $hold_margin}]
 proc apb_shortfall {} {
-  global hold_margin apb_sinks
+  global hold_margin late_margin apb_sinks
   set shortfall {}
   foreach scene {fast slow} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {max($hold_margin, $late_margin)}] \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set start [get_property $path startpoint]
       set end [get_property $path endpoint]
@@ -99,8 +102,12 @@ proc apb_shortfall {} {
         }
         continue
       }
+      set margin [expr {$ends_apb && !$starts_apb ? $late_margin : $hold_margin}]
+      if {$slack >= $margin} {
+        continue
+      }
       set name [get_full_name $end]
-      set missing [expr {$hold_margin - $slack}]
+      set missing [expr {$margin - $slack}]
       if {![dict exists $shortfall $name] || [dict get $shortfall $name] < $missing} {
         dict set shortfall $name $missing
       }
@@ -204,6 +211,10 @@ if {!$added} {
   read_spef $output.spef
   report_slacks after
 }
+
+set short [apb_shortfall]
+puts [format "select_hold: %s, after, %d endpoints short of their margin%s" $mode [dict size $short] \
+  [expr {[dict size $short] ? [format ", by up to %.1f ps" [tcl::mathfunc::max {*}[dict values $short]]] : ""}]]
 
 # LIMITS
 # The test input trees are held constant by case analysis, which hides their slew, so the case is
