@@ -313,3 +313,143 @@ against the release 1.0 DEF.
        allows 34 for that start alone.
      - bench ``settings``
      - open as a known weakness
+
+Release 1.2 change
+------------------
+
+The release 1.2 change (a test clock select at the root of the APB clock
+tree, its own constraints and its layout stages on the release 1.1 layout)
+was reviewed as built, from the requirements, the plan, the interface and
+the patches. Rows DR-26, DR-29 and DR-31 to DR-33 are the cases that the
+plan of the change named before the work. The change removes the two-pin
+window of DR-12, because no register shifts on ``apb_pclk`` in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-25
+     - The select is plain logic. If ``test_mode`` rises while ``clk`` is
+       high, or falls while ``apb_pclk`` is high, ``apb_clock`` rises at
+       that moment, and a change with both clocks high can pulse it low and
+       high again. The APB registers then take an edge that neither clock
+       made.
+     - medium
+     - ``test_mode`` changes only while both clocks are low or while
+       ``apb_presetn`` is asserted, as :doc:`interface` states. The bench
+       changes it only at such a point and fails when ``apb_pclk`` is not
+       low there.
+     - bench ``test_clock``
+     - rule stated, not simulated with delays
+   * - DR-26
+     - If the shift constraints still time the APB ports against
+       ``apb_pclk``, which reaches no register in release 1.2, their hold
+       falls by about the ``clk`` insertion delay and the port budgets
+       fail.
+     - high
+     - The release 1.2 shift constraints time the APB ports against
+       ``clk``, whose registers sample and drive them in test mode.
+     - sign-off ``slack`` and ``sdc`` in mode ``shift``; ``make
+       skew-timing``
+     - passes (run 015)
+   * - DR-27
+     - The select adds two NAND stages to the functional ``apb_pclk``
+       insertion. The APB port budgets count from the mean arrival at the
+       APB registers, whose longer clock takes more of the derates, so APB
+       input paths that met hold in release 1.1 fall short.
+     - medium
+     - The hold stage's functional pass puts delay buffers at the APB
+       register inputs that fall short. The chip balances its APB clock to
+       the block's insertion from the release 1.2 views, as the port
+       budgets already require.
+     - sign-off hold in mode ``func`` at FF; ``make clock-report``
+     - passes (run 015)
+   * - DR-28
+     - The heads of chains 3 and 4 are APB flip-flops fed by
+       ``scan_in[3]`` and ``scan_in[4]``. Clocked later through the select,
+       they miss hold in shift mode. A delay buffer at their scan inputs
+       breaks the functional mode, where the path from the port falls
+       under the 714 ps crossing bound, counts from the mean ``clk``
+       arrival and had 12 ps to spare.
+     - medium
+     - The release 1.2 functional constraints bound the scan inputs into
+       ``apb_pclk`` flip-flops to one core period beyond the port's input
+       delay, with the reason written beside it. The scan input is selected
+       only in shift mode. The hold stage then gives the chain heads their
+       delay in shift mode.
+     - sign-off setup in mode ``func`` and hold in mode ``shift``
+     - passes (run 015)
+   * - DR-29
+     - Balancing the APB leaves to zero skew with the ``clk`` leaves moves
+       them about 53 ps later at FF. The paths from ``clk`` registers and
+       the scan inputs into the APB registers would then miss hold by
+       about 36 ps, unseen by the flow's shift pass.
+     - high
+     - Release 1.2 adds no delay on the ``clk`` branch and leaves the
+       released APB tree as it is. Its own hold stage repairs the late
+       side in shift mode.
+     - sign-off hold in mode ``shift`` at FF; the margins of ``make
+       clock-report``
+     - passes (run 015)
+   * - DR-30
+     - In test mode the APB registers are about 18 ps later against the
+       ``clk`` registers than in release 1.1 with both pins together,
+       because of the select's two NAND stages and the larger load on the
+       ``clk`` pin. The released delay buffers cannot change, so the
+       release 1.1 lead is not kept, and the paths into the APB registers
+       lose that much hold.
+     - low
+     - The hold stage repairs those paths with delay buffers to at least
+       17 ps, the late side of the release 1.1 window. The early side
+       gains margin.
+     - ``make clock-report`` (shift section); sign-off hold in mode
+       ``shift``
+     - open as a known weakness (run 015)
+   * - DR-31
+     - Changing the constraint files that every release reads, or adding a
+       patch that the ``eco/*.patch`` rule picks up, reruns the release 1.0
+       and 1.1 stages, and their DEFs no longer match run 011 and run 013.
+     - high
+     - Release 1.2 reads its own constraints in
+       ``constraints/release_1.2/`` and its patches in
+       ``eco/release_1.2/``, which neither earlier build reads.
+     - ``make check-release-layout`` and ``check-release-1.1-layout``, in
+       CI and in ``make signoff``
+     - passes (run 015)
+   * - DR-32
+     - A netlist patch that moves every APB register's clock pin onto the
+       select's output leaves the released tree buffers without loads, and
+       the dead-cell sweep removes them.
+     - medium
+     - The select stage works on the root net alone. It puts the select
+       between the ``apb_pclk`` pin and the first released tree cell, so
+       every released buffer keeps its loads.
+     - sign-off ``frozen`` (no cell removed); ``make clock-report``
+     - passes (run 015)
+   * - DR-33
+     - A tracer that follows only a clock cell's ``CLK`` or ``A`` pin stops
+       at the select, and the floorplan check reads chains 3 and 4 as
+       crossing from an unknown clock.
+     - medium
+     - ``flow/clock_source.tcl`` follows a gate by its one input that is
+       not constant in the functional mode, and the floorplan check uses
+       it. On release 1.0 and 1.1 the check's log is unchanged.
+     - ``make check-floorplan`` and ``scan-flush`` on the release 1.2
+       layout; ``make test-clock-source``
+     - passes (run 015)
+   * - DR-34
+     - ``flow/scan.tcl`` keeps the tracer that follows a cell's ``CLK`` or
+       ``A`` pin. On a release 1.2 layout it follows the select's ``A``
+       input to ``clk`` and takes the APB flip-flops for ``clk``
+       flip-flops, against the floorplan check's reading.
+     - low
+     - None. Release 1.0 and 1.1 read it, so it stays unchanged, and no
+       release 1.2 step stitches chains.
+     - none
+     - open as a known weakness

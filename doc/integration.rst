@@ -3,10 +3,10 @@ Integration notes
 
 ``fno_tile`` is handed to chip integration as a hard block. ``make handoff``
 writes the views, the loop report at both corners and a manifest of their
-checksums, release and commit into ``build/fno_tile_eco/handoff/``, and
+checksums, release and commit into ``build/fno_tile_eco12/handoff/``, and
 checks the views against each other. ``make signoff`` rebuilds the block
-from its RTL, applies the release 1.1 ECO and signs it off. The figures
-below come from the ECO'd layout of run 013 in ``runs/``.
+from its RTL, applies the ECOs of releases 1.1 and 1.2 and signs it off.
+The figures below come from the release 1.2 layout of run 015 in ``runs/``.
 
 Figures marked as estimates rest on the SRAM models: the macros' views are
 abstract and typical only, and their power is the specification's estimate.
@@ -80,12 +80,19 @@ Clocks and timing
 
 - ``clk`` runs at 714 ps and ``apb_pclk`` at 5 ns, asynchronous to each
   other in the functional mode. Both enter on the west edge. The register
-  tree's insertion delay is 352.2 ps at SS and 214.9 ps at FF, with 20.4 ps
-  and 16.4 ps of skew (``make clock-report``, run 013). The SRAMs' clock
-  leads the registers by 55.7 ps at FF and 102.0 ps at SS (estimates).
-- The ``apb_pclk`` tree has delay buffers in front of its root, for the
-  ``shift`` mode. With the sign-off's parasitics its registers are clocked
-  53 ps ahead of the ``clk`` registers' mean at FF and 80 ps ahead at SS.
+  tree's insertion delay is 361.2 ps at SS and 219.1 ps at FF, with 20.4 ps
+  and 16.4 ps of skew (``make clock-report``, run 015). The SRAMs' clock
+  leads the registers by 55.7 ps at FF and 101.9 ps at SS (estimates).
+- The ``apb_pclk`` pin drives the test clock select (``u_apb_clock_select``)
+  and the select the APB tree. In the functional mode the select passes
+  ``apb_pclk`` through two NAND stages, which release 1.1 did not have.
+  The mean clock arrival at the APB registers moved from 169.2 to 183.1 ps
+  at FF and from 286.1 to 312.8 ps at SS. The APB port budgets, 2.5 ns of
+  the 5 ns period, count from that mean arrival and keep their size, so the
+  chip's ``apb_pclk`` tree must be balanced to the release 1.2 views, 13.9
+  to 26.7 ps later than to release 1.1's. The
+  ``clk`` pin carries one more gate load, which put the register tree's
+  insertion 9.0 ps later at SS and 4.2 ps at FF than in release 1.1.
 - The stream ports have 286 ps of the core period outside the block, and
   the APB ports 2.5 ns of the APB period, both measured from the mean clock
   arrival at the block's port registers. The budgets hold when the chip's
@@ -93,19 +100,16 @@ Clocks and timing
   chip's trees have to be balanced to the block's insertion delay, each
   clock to its own. Every other port, the scan ports included, has 40% of
   its clock's period outside.
-- Setup slack inside the block is +8.7 ps at SS and hold slack +7.5 ps at
-  FF after sign-off, in both modes (run 013). Paths that touch an SRAM pin
-  have at least +16.9 ps of setup and +29.3 ps of hold (estimates, ``make
-  path-report``). The hold margin is small, so flat timing at the chip level
+- Setup slack inside the block is +13.9 ps at SS and hold slack +7.9 ps at
+  FF after sign-off, in both modes (run 015). Paths that touch an SRAM pin
+  are estimates. The hold margin is small, so flat timing at the chip level
   with the block's SPEF should confirm it.
 - The loop report and the path report time the layout as the sign-off does,
   with the kit's libraries, the same constraints and derates, and wires
   extracted with the kit's rules and the platform's via resistances, read
   before the constraints so that the port budgets refer to the same register
   near the mean clock arrival. On the layout of run 011 every functional
-  setup and hold endpoint had the sign-off's slack at SS and FF, and on run
-  013 the worst path, from ``scan_in[3]`` to the acknowledge synchronizer's
-  scan input, reads +8.7 ps in both. In shift mode the reports leave the
+  setup and hold endpoint had the sign-off's slack at SS and FF. In shift mode the reports leave the
   registers behind clock gates untimed, and only the sign-off times them.
 - The hand-off SPEF carries the via resistances from release 1.1 on.
   Release 1.0's had none, which made its wires a few ps fast.
@@ -127,25 +131,29 @@ Scan
 
 - ``scan_en`` shifts 16 chains of 982 to 1,020 flip-flops from
   ``scan_in[15:0]`` to ``scan_out[15:0]``; chain 4 holds the 38 flip-flops
-  that release 1.1 added. The chains invert at every
-  stage, because the kit's scan flip-flop has only an inverted output.
-  Chains 3 and 4 start with the ``apb_pclk`` flip-flops and pass to ``clk``
-  through a lockup latch each. ``make scan-flush`` traces every chain in the
-  layout and flushes it.
-- ``test_mode`` takes both resets straight from their pins and opens every
-  clock gate. The tester holds it high with ``scan_en`` during shift.
-- The tester drives ``clk`` and ``apb_pclk`` from one timing set at 10 ns,
-  with their rising edges together at the pins, and changes ``scan_in``
-  with that edge or later. The ``shift`` constraints time the two clocks as
-  synchronous, and the sign-off's worst shift-mode hold is +7.5 ps, from
-  ``apb_pwdata[1]`` (run 013).
-- The paths from ``apb_pclk`` to ``clk`` are repaired to 40 ps of hold, and
-  have at least 41.0 ps at FF on the routed layout of run 013, so
-  ``apb_pclk`` may reach the tile's pin up to 40 ps before ``clk``. It may
-  reach it after ``clk`` by no more than the hold slack of the paths from
-  ``clk`` and the scan inputs into ``apb_pclk`` registers, +17.0 ps at FF.
-  The tester's two channels and the chip's two test clock trees must keep
-  within that window.
+  that release 1.1 added. The chains invert at every stage, because the
+  kit's scan flip-flop has only an inverted output. Chains 3 and 4 start
+  with the APB flip-flops and pass to the core's through a lockup latch
+  each. ``make scan-flush`` traces every chain in the layout and flushes
+  it, and ``make scan-flush-held`` flushes it with ``apb_pclk`` held low.
+- ``test_mode`` takes both resets straight from their pins, opens every
+  clock gate and clocks the APB registers from ``clk``. The tester holds it
+  high with ``scan_en`` during shift, and changes it only while ``clk`` and
+  ``apb_pclk`` are both low or while ``apb_presetn`` is asserted, because
+  the select is plain logic.
+- Shift needs ``clk`` alone, at 10 ns. ``apb_pclk`` reaches no register in
+  test mode, and the tester may hold it or run it. ``scan_in`` changes with
+  the ``clk`` edge or later. The ``shift`` constraints time every register
+  on ``clk``, and the sign-off's worst shift-mode hold is +7.9 ps at FF
+  (run 015).
+- In test mode the APB pins are sampled and driven by ``clk``: the APB
+  inputs and outputs have the budgets of every other port, 40% of the shift
+  period from the mean ``clk`` arrival. The chip's test access to the APB
+  registers must then run on ``clk``.
+- Inside the block the APB registers are clocked 28.0 ps ahead of the
+  ``clk`` registers at FF in test mode. The paths out of them have at least
+  54.7 ps of hold and the paths into them 22.8 ps (33.4, 153.0 and 41.8 ps
+  at SS, ``make clock-report``, run 015).
 
 Release 1.1
 -----------
@@ -167,6 +175,25 @@ start, and nothing at its edge:
   tester's patterns must follow.
 - The hand-off folder, ``build/fno_tile_eco/handoff/``, names release 1.1 in
   its manifest.
+
+Release 1.2
+-----------
+
+Release 1.2 changes only how the APB registers are clocked in test mode:
+
+- Ports, pins, pin order, outline, power grid and macros are release 1.1's,
+  and the sign-off's ``frozen`` check held the layout to the release 1.1
+  final DEF: 31 cells added, none removed, resized or moved (run 015).
+- Test: the window of release 1.1, ``apb_pclk`` between 40 ps before and
+  17 ps after ``clk`` at the pin, is gone. The tester and the chip's test
+  clock trees need ``clk`` alone in shift, and the APB pins follow ``clk``
+  in test mode.
+- Functional mode: ``apb_pclk`` now passes the select's two NAND stages.
+  The timing views change, and the chip must time and balance with the new
+  ones. The functional bound of the scan inputs into the APB flip-flops is
+  one core period beyond their input delay.
+- The hand-off folder, ``build/fno_tile_eco12/handoff/``, names release 1.2
+  in its manifest.
 
 Not checked
 -----------

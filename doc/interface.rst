@@ -12,44 +12,45 @@ last plane of the last batch has left. The numbers are defined in
 Ports
 -----
 
-============================  =====  ==========  ===================================================
-Port                          Dir    Clock       Use
-============================  =====  ==========  ===================================================
-``clk``                       in     --          core clock, 1.40 GHz (714 ps)
-``rst_n``                     in     async       core reset, active low
-``apb_pclk``                  in     --          APB clock, 200 MHz, asynchronous to ``clk``
-``apb_presetn``               in     async       APB reset, active low
-``act_tdata[63:0]``           in     ``clk``     eight INT8 pixels of one row, pixel 0 in ``[7:0]``
+============================  =====  ============  ===================================================
+Port                          Dir    Clock         Use
+============================  =====  ============  ===================================================
+``clk``                       in     --            core clock, 1.40 GHz (714 ps)
+``rst_n``                     in     async         core reset, active low
+``apb_pclk``                  in     --            APB clock, 200 MHz, asynchronous to ``clk``
+``apb_presetn``               in     async         APB reset, active low
+``act_tdata[63:0]``           in     ``clk``       eight INT8 pixels of one row, pixel 0 in ``[7:0]``
 ``act_tvalid``                in     ``clk``
-``act_tlast``                 in     ``clk``     last beat of a plane
+``act_tlast``                 in     ``clk``       last beat of a plane
 ``act_tready``                out    ``clk``
-``wgt_tdata[255:0]``          in     ``clk``     sixteen complex INT8 weights
+``wgt_tdata[255:0]``          in     ``clk``       sixteen complex INT8 weights
 ``wgt_tvalid``                in     ``clk``
-``wgt_tlast``                 in     ``clk``     last beat of a batch's weights
+``wgt_tlast``                 in     ``clk``       last beat of a batch's weights
 ``wgt_tready``                out    ``clk``
-``res_tdata[63:0]``           in     ``clk``     eight INT8 residual pixels, in output order
+``res_tdata[63:0]``           in     ``clk``       eight INT8 residual pixels, in output order
 ``res_tvalid``                in     ``clk``
-``res_tlast``                 in     ``clk``     last beat of a plane
+``res_tlast``                 in     ``clk``       last beat of a plane
 ``res_tready``                out    ``clk``
-``out_tdata[63:0]``           out    ``clk``     eight INT8 result pixels
+``out_tdata[63:0]``           out    ``clk``       eight INT8 result pixels
 ``out_tvalid``                out    ``clk``
-``out_tlast``                 out    ``clk``     last beat of a plane
+``out_tlast``                 out    ``clk``       last beat of a plane
 ``out_tready``                in     ``clk``
 ``apb_paddr[11:0]``           in     ``apb_pclk``
 ``apb_psel``                  in     ``apb_pclk``
 ``apb_penable``               in     ``apb_pclk``
 ``apb_pwrite``                in     ``apb_pclk``
 ``apb_pwdata[31:0]``          in     ``apb_pclk``
-``apb_pstrb[3:0]``            in     ``apb_pclk``   byte enables of a write
+``apb_pstrb[3:0]``            in     ``apb_pclk``  byte enables of a write
 ``apb_pready``                out    ``apb_pclk``
 ``apb_prdata[31:0]``          out    ``apb_pclk``
 ``apb_pslverr``               out    ``apb_pclk``
-``busy``                      out    ``clk``     high while a run is in progress
-``scan_en``                   in     --          scan shift enable
-``test_mode``                 in     --          test mode: resets from the pins, clock gates open
-``scan_in[15:0]``             in     ``clk``     scan chain inputs
-``scan_out[15:0]``            out    ``clk``     scan chain outputs
-============================  =====  ==========  ===================================================
+``busy``                      out    ``clk``       high while a run is in progress
+``scan_en``                   in     --            scan shift enable
+``test_mode``                 in     --            test mode: resets from the pins, clock gates open,
+                                                   APB side on ``clk``
+``scan_in[15:0]``             in     ``clk``       scan chain inputs
+``scan_out[15:0]``            out    ``clk``       scan chain outputs
+============================  =====  ============  ===================================================
 
 Every stream is AXI4-Stream. A beat is transferred on a rising edge of
 ``clk`` where ``tvalid`` and ``tready`` are both high. A sender must hold
@@ -224,6 +225,23 @@ One effect of the open gates is seen at the ports. While the tile is idle,
 ``out_tdata`` follows ``res_tdata`` in test mode, whatever ``res_tvalid`` is,
 because the residual registers load at every edge. In normal operation an
 idle tile's ``out_tdata`` does not change with ``res_tdata``.
+
+In test mode ``clk`` also clocks the APB side, which is the APB registers
+with their status synchronizers and the APB reset synchronizer.
+``apb_pclk`` is ignored and may run or be held. The APB pins are then sampled and driven on
+rising edges of ``clk``, an access takes two ``clk`` cycles, and register
+writes and reads take effect as in normal operation. Every register of the
+tile therefore shifts on ``clk`` alone. When ``test_mode`` is low again, the
+APB side runs on ``apb_pclk`` and ``clk`` edges no longer reach it.
+
+``test_mode`` may change only while ``clk`` and ``apb_pclk`` are both low,
+or while ``apb_presetn`` is asserted. The clock of the APB side is selected
+by plain logic, and a change at any other time can give the APB registers
+a short clock pulse.
+
+Release 1.1 and earlier clocked the APB side from ``apb_pclk`` in test mode
+too. Scan shift then needed both clocks, with ``apb_pclk`` reaching its pin
+between 40 ps before and 17 ps after ``clk``.
 
 Throughput
 ----------

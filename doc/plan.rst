@@ -363,6 +363,10 @@ capturing while the chains shift.
   limit is the hold slack of the scan inputs at the APB chain heads, 13 ps
   at FF in the flow's timing (run 011 in ``runs/``).
 
+Release 1.2 clocks the APB registers from ``clk`` in test mode, so shift
+needs only ``clk``, and the window above applies to release 1.1 and earlier
+(see Release 1.2 under RTL freeze).
+
 RTL freeze
 ----------
 
@@ -374,7 +378,7 @@ report, a review or a failing test.
 Release 1.1
 ~~~~~~~~~~~
 
-The freeze was lifted once, for release 1.1, and for one change alone. The
+The freeze was first lifted for release 1.1, and for one change alone. The
 ``settings`` run of the bench writes ``BATCHES`` and the shift registers
 between an accepted start and the core's copy, and it fails on release 1.0
 (run 013 in ``runs/``). A run then takes the values written after its start,
@@ -452,3 +456,83 @@ their 40 ps of shift-mode hold, and the final stage fills the rows. Both
 scripts are release 1.0's, unchanged. Outline, ports, pins, power grid and
 macros are not touched, and the sign-off's ``frozen`` check holds the result
 to the release 1.0 layout.
+
+Release 1.2 (below) is laid out on the release 1.1 final database, which
+make rebuilds and holds to the MD5 of run 013 (``make
+check-release-1.1-layout``). The select stage (``flow/clock_select_eco.tcl``)
+places the four select cells at the west edge beside the ``clk``,
+``test_mode`` and ``apb_pclk`` pins, between the ``apb_pclk`` pin and the
+first released delay buffer of its tree, and routes only their 7 nets again.
+It works on the root net alone, so every released tree cell keeps its loads.
+The hold stage (``flow/clock_select_hold.tcl``) then times the layout in the
+functional and the shift mode with the release 1.2 constraints, and puts a
+delay buffer at the endpoint of each APB-register path that is short of
+hold. The final stage fills the rows, and the sign-off holds the result to
+the release 1.1 layout (run 015).
+
+Release 1.2
+~~~~~~~~~~~
+
+The freeze was lifted a second time, for release 1.2, to give the APB
+registers a test clock. In release 1.1 scan shift depends on two clock pins.
+Chains 3 and 4 start in the APB registers, and the APB side's crossings keep
+capturing while the chains shift, so ``apb_pclk`` must reach the tile's pin
+between 40 ps before and 17 ps after ``clk``, at every tile and at both
+corners (DR-12). The paths that set that window carry no shift data, yet
+they cost 298 delay buffers in release 1.1 (DR-13), and the flow holds the
+40 ps on estimated wires only (DR-21). A test clock inside the block removes
+the window, because every register then shifts on ``clk``.
+
+- The module ``apb_clock_select`` (``rtl/apb_clock_select.sv``) is
+  instantiated in ``fno_tile`` as ``u_apb_clock_select``. Its output
+  ``apb_clock`` is ``apb_pclk`` while ``test_mode`` is low and ``clk``
+  while it is high.
+- ``apb_clock`` clocks ``u_apb_reset_sync`` and ``u_apb_regs``, whose six
+  status synchronizers take it inside. ``apb_pclk`` reaches only the
+  select.
+- The select is built from four kit cells with named instances, so that
+  synthesis keeps them and the layout stages find them by name.
+
+================  =======================  ==================================  ================
+Instance          Cell                     Inputs (A, B)                       Output
+================  =======================  ==================================  ================
+``u_test_clock``  ``NAND2x2_ASAP7_75t_L``  ``clk``, ``test_mode``              ``test_clock_n``
+``u_mode_n``      ``INVx1_ASAP7_75t_L``    ``test_mode``                       ``test_mode_n``
+``u_func_clock``  ``NAND2x2_ASAP7_75t_L``  ``apb_pclk``, ``test_mode_n``       ``func_clock_n``
+``u_select``      ``NAND2x2_ASAP7_75t_L``  ``test_clock_n``, ``func_clock_n``  ``apb_clock``
+================  =======================  ==================================  ================
+
+The two gated clocks are ORed in NAND form, which is about 8 ps faster at FF
+than an ``AND2`` and an ``AO21``. ``clk`` is gated right at its pin, so
+nothing behind the gate toggles in the functional mode. The functional
+clock passes ``u_func_clock/A`` and then ``u_select/B``. The select is plain
+logic and can glitch, so ``test_mode`` must change only while both clocks
+are low or while ``apb_presetn`` is asserted (:doc:`interface`, Test mode).
+The patch also adds simulation models of ``NAND2x2_ASAP7_75t_L`` and
+``INVx1_ASAP7_75t_L`` for our own runs. Synthesis gives 73,400 cells,
+against 73,509 for release 1.1.
+
+The change stands in ``eco/release_1.2/rtl.patch``, which make applies on
+top of the release 1.1 copy. Its constraints stand in
+``constraints/release_1.2/``:
+
+- The functional constraints are release 1.0's, in which ``test_mode`` at 0
+  now also selects ``apb_pclk`` at the select, with one change. The bound
+  on the scan inputs into ``apb_pclk`` flip-flops is one core period beyond
+  the port's input delay. A path launched at a port counts from the mean
+  ``clk`` arrival, and under the 714 ps crossing bound it had 12 ps, less
+  than the shift-mode hold delay that the chain heads now need.
+- The shift constraints clock every register from ``clk``. ``apb_pclk``
+  stays declared on its pin and reaches only the select's unselected input,
+  and the APB ports are timed against ``clk``.
+
+In test mode the APB registers are clocked about 18 ps later against the
+``clk`` registers than in release 1.1 with both pins together, because of
+the select's two NAND stages and the larger load on the ``clk`` pin. The
+released delay buffers cannot be changed, so the release 1.1 lead is not
+kept. The early margin grows, and the hold stage repairs the late side (the
+paths into the APB registers from ``clk`` registers and ports) with delay
+buffers to at least 17 ps, the late side of the release 1.1 window.
+
+The release 1.0 and 1.1 builds never read ``eco/release_1.2/`` or
+``constraints/release_1.2/``, so both rebuild their released layouts.

@@ -25,11 +25,13 @@ arithmetically by ``+amp`` (default 2) and weight bytes by ``+wamp`` (default
 Top-level runs
 --------------
 
-The sign-off runs the first eleven at 8 lanes. ``make lanes`` builds the same
+The sign-off runs the first twelve at 8 lanes. ``make lanes`` builds the same
 bench with ``FNO_LANES`` at 4 and 2 and runs the last two. The ``settings``
 run came with release 1.1. It stands in ``eco/bench.patch``, which make
 applies to a copy of the bench beside the patched RTL, because ``tb/`` stays
-as release 1.0 had it.
+as release 1.0 had it. The ``test_clock`` run came with release 1.2 and
+stands in ``eco/release_1.2/bench.patch``, applied on top of the release 1.1
+patches.
 
 ============  ===================================================================
 Run           What it checks
@@ -65,6 +67,14 @@ settings      ``BATCHES`` written to 0 and to 2, and every shift register
               with the values it was started with, ``busy`` must fall after
               the last beat, and the registers must read back what was
               written last
+test_clock    test mode set with both clocks low and ``apb_pclk`` held low,
+              four registers written and read back on ``clk``, ``INFO`` and an
+              unlisted address read. Then ``clk`` is held, and four writes, a
+              ``CTRL`` start and a read on ``apb_pclk`` must not land or change
+              ``apb_prdata`` and ``apb_pready``. Registers, ``STATUS`` and
+              ``busy`` are checked on ``clk``. Back in normal operation, writes
+              on ``clk`` with ``apb_pclk`` held must not land. ``rst_n`` is
+              pulsed, and a full run must be bit-exact
 lanes4        4 lanes, bit-exact, at most 1,024 cycles a plane
 lanes2        2 lanes, bit-exact, at most 2,048 cycles a plane
 ============  ===================================================================
@@ -112,7 +122,9 @@ On release 1.1 (run 013) the same draw, with the ``settings`` run in the
 bench, again catches 29 of 30 and all 20 in control logic. Two of the
 control mutants lie in the changed logic (``start_accept`` stuck at 1 in the
 loads of ``held_fwd_col_shift`` and ``held_out_shift``), and the
-``settings`` run catches both.
+``settings`` run catches both. On release 1.2 (run 015) the draw again
+catches 29 of 30 and all 20 in control logic, and the survivor is the same
+(``mixed_buffer.sv`` line 21, ``run_start``).
 
 Two survivors of the same draw on earlier commits are now caught:
 
@@ -133,7 +145,8 @@ Premise assertions
 The sign-off's bench does not reach inside the design, so assertions on
 internal signals stand in ``tests/premises/`` and are bound into
 ``fno_tile`` only in the project's own builds of the same bench:
-``make premises`` builds it at 8 lanes and runs the ten sign-off runs, and
+``make premises`` builds it at 8 lanes and runs the sign-off's runs (12 of
+12 pass on release 1.2), and
 ``make lanes`` builds the 4- and 2-lane benches with them. A run passes
 only with ``BENCH PASS``, no failed assertion, and at least one run start
 checked; each run prints how many it checked. ``make test-premises`` drives
@@ -274,13 +287,97 @@ falls, rests on the bench runs and on argument. The late-capture model is
 wider than a real synchronizer, since it lets a change made long before an
 edge be taken late, so the ``launch`` trace may not be reachable in silicon.
 
+Test clock
+----------
+
+Release 1.2 clocks the APB side from ``clk`` in test mode (:doc:`plan`, RTL
+freeze). The bench run, the flush with ``apb_pclk`` held and the skewed
+timing each have a second make target that runs them on release 1.1 and
+passes only when it sees exactly the expected failure there. A crash, a
+missing verdict or any other failure does not count.
+
+``make eco12-bench`` runs the ``test_clock`` run on the release 1.2 copy.
+``make eco12-bench-release`` runs it on the release 1.1 RTL in CI, where it
+must stop with::
+
+    BENCH FAIL written on clk in test mode: register 0x008 reads 00000002, expected 000000a5 under mask 000000ff
+
+With a planted fault, the select's ``test_mode_n`` input tied high so that
+``apb_pclk`` is not dropped in test mode, the run stopped with::
+
+    BENCH FAIL apb_pclk alone in test mode changed the APB outputs: prdata 00000008, pready 1, expected 000000a5 and 1
+
+``make scan-flush-held`` flushes every chain of the layout with ``apb_pclk``
+held low (``+apb_pclk_held`` in ``tests/scan/scan_tb.sv``). ``make
+scan-flush-held-release`` runs it on the release 1.1 layout in CI, and
+requires exactly chains 3 and 4 to fail on wrong bits while the other 14
+pass::
+
+    scan chain  3: FAIL, 982 flops, 52 of 102 bits wrong from cycle 985
+    scan chain  4: FAIL, 1020 flops, 36 of 64 bits wrong from cycle 1020
+
+``make skew-timing`` (``scripts/skew_timing.tcl``) times the shift mode with
+the ``apb_pclk`` pin 60 ps ahead of ``clk`` (a source latency of -60 ps)
+and 30 ps behind it (+30 ps), at both corners. ``make skew-timing-release``
+runs it on the release 1.1 layout outside CI, and requires a hold failure
+at FF in both settings, each on its own side:
+
+=============  ======  =========  =========  ===============================================
+Setting        Corner  Hold       Endpoints  Paths
+=============  ======  =========  =========  ===============================================
+60 ps ahead    FF      -19.0 ps   4          from ``apb_pclk`` registers to ``clk``, worst
+                                             ``held_out_shift[4]`` to
+                                             ``u_tile_ctrl.cfg_out_shift[4]/D``
+30 ps behind   FF      -13.0 ps   2          ``scan_in[4]`` to
+                                             ``u_apb_regs.read_flop[6]/SI`` and
+                                             ``scan_in[3]`` to
+                                             ``u_apb_regs.u_sync_acknowledge.q/SI``
+30 ps behind   SS      -6.0 ps
+=============  ======  =========  =========  ===============================================
+
+The floorplan check traces each flip-flop's clock with
+``flow/clock_source.tcl``, which follows a gate by its one input that is not
+constant in the functional mode (``test_mode`` and ``scan_en`` at 0). On
+release 1.0 and 1.1 its log is unchanged line by line. ``make
+test-clock-source`` plants the select in a copy of the release 1.1 layout,
+where chains 3 and 4 must pass, crossing from ``apb_pclk`` to ``clk``
+through their lockup latches. Two planted copies follow. In one the
+functional gate's input is moved to the ``clk`` branch, so the select has
+no live input, and in the other the select's ``clk`` input bypasses its
+gate, so it has two. On both the check must fail exactly chains 3 and 4 as
+an unknown clock. The target runs in CI. The earlier tracer, which followed
+a cell's ``CLK`` or ``A`` pin, read a correct select layout as crossing from
+an unknown clock. We saw that once and did not keep it as a test.
+
+On release 1.2 every check passes:
+
+===============================  ===============================================================
+Check                            Release 1.2
+===============================  ===============================================================
+bench, 12 runs                   all pass, ``test_clock`` among them
+sign-off ``bench``               16 of 16 items (run 015)
+sign-off ``coverage``            100% of lines, 99.8% of branches (run 015)
+sign-off ``mutants``             29 of 30, 20 of 20 in control logic (run 015)
+sign-off ``gatesim``             24 of 24, the 12 runs on each netlist (run 015)
+sign-off ``equiv``               15,762 registers (run 015)
+``make premises``                12 of 12 runs
+``make scan-flush-held``         ``scan flush: PASS 16 chains, 15751 scan flops, 1084 cycles at
+                                 10 ns``, the same as with both clocks
+``make skew-timing``             all four runs pass, with the same slack in both settings,
+                                 because ``apb_pclk`` reaches no register in shift mode
+===============================  ===============================================================
+
 Known weaknesses
 ----------------
 
 - The bench holds ``scan_en`` low and raises ``test_mode`` only at the end of
-  the ``apb`` run, where it checks the idle output data. Scan shift is
-  simulated only on the layout, and the resets' bypass in test mode is not
-  exercised by the bench.
+  the ``apb`` run, where it checks the idle output data, and in the
+  ``test_clock`` run. Scan shift is simulated only on the layout, and the
+  resets' bypass in test mode is not exercised by the bench.
+- The bench checks test mode on the RTL and on the netlists without delays
+  only. A glitch of the clock select, when ``test_mode`` changes with a
+  clock high, is not simulated. :doc:`interface` gives the rule that avoids
+  it.
 - The reset runs reach a random start state in Verilator through its
   ``+verilator+rand+reset`` options among the plusargs, which can replace a
   start state chosen on the command line.
@@ -302,3 +399,12 @@ Known weaknesses
 - The unit benches in ``tests/unit`` run on the release 1.0 RTL. The
   changed unit, ``apb_regs``, is covered in release 1.1 by the top-level
   bench, the settings proof and the sign-off's mutants.
+- ``flow/scan.tcl`` keeps its own clock tracer, which follows a cell's
+  ``CLK`` or ``A`` pin. Release 1.0 and 1.1 read it, and no release 1.2 step
+  stitches chains, so it is unchanged. On a release 1.2 layout it would
+  follow the select's ``A`` input to ``clk`` and take the APB flip-flops for
+  ``clk`` flip-flops, where the floorplan check reads them as ``apb_pclk``'s.
+- Release 1.2 does not keep the APB lead of release 1.1. In test mode the
+  APB registers are about 18 ps later against the ``clk`` registers, and the
+  released delay buffers cannot change. The late side is repaired to at
+  least 17 ps, and the figures are in run 015.

@@ -30,7 +30,7 @@ units = [
     (r"u_mixed_buffer\.", "mixed_buffer", "#8c564b"),
     (r"u_inv_engine\.", "inv_engine", "#2ca02c"),
     (r"u_out_egress\.", "out_egress", "#ff7f0e"),
-    (r"u_(apb_regs|tile_ctrl|core_reset_sync|apb_reset_sync)\.", "apb_regs, tile_ctrl", "#17365d"),
+    (r"u_(apb_regs|tile_ctrl|core_reset_sync|apb_reset_sync|apb_clock_select)\.", "apb_regs, tile_ctrl", "#17365d"),
 ]
 buffer_unit = len(units)  # top-level cells, nearly all from the clock tree and repair
 buffer_legend = ("clock tree, repair", "#a8a8a8")

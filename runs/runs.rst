@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is in ps at the slow
 corner (setup) or the fast corner (hold); area is the standard-cell and macro
-area in um2. The release 1.1 ECO routes only the nets that it changes, so it
-has no global-route overflow figure.
+area in um2. The ECOs of releases 1.1 and 1.2 route only the nets that they
+change, so they have no global-route overflow figure.
 
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
 Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Record
@@ -23,4 +23,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 012    72d1cb2  release     +8.9   0      +7.9    1 track   0      38,657  :doc:`012_release` (pass)
 013    75289c0  ECO 1.1     +8.7   0      +7.5    --        0      38,700  :doc:`013_release_1_1_eco` (pass)
 014    3db46ec  release     +8.7   0      +7.5    --        0      38,700  :doc:`014_release_1_1` (pass)
+015    9089207  ECO 1.2     +13.9  0      +7.9    --        0      38,702  :doc:`015_release_1_2_eco` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
