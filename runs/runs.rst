@@ -24,4 +24,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 013    75289c0  ECO 1.1     +8.7   0      +7.5    --        0      38,700  :doc:`013_release_1_1_eco` (pass)
 014    3db46ec  release     +8.7   0      +7.5    --        0      38,700  :doc:`014_release_1_1` (pass)
 015    9089207  ECO 1.2     +13.9  0      +7.9    --        0      38,702  :doc:`015_release_1_2_eco` (pass)
+016    9089207  release     +13.9  0      +7.9    --        0      38,702  :doc:`016_release_1_2` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
