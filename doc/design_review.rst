@@ -158,7 +158,8 @@ requirements and the plan alone.
        after it. A shared test clock through a clock mux was not taken,
        since it changes the RTL after freeze.
      - ECO shift pass; sign-off slack in mode ``shift``; run 011
-     - passes (run 011)
+     - passes (run 011); the window is gone in release 1.2, whose test
+       clock select takes the mux (run 015, DR-25 to DR-34)
    * - DR-13
      - The repaired paths carry no shift data: the synchronizers and held
        settings capture nothing that the chains use, so the root delay and
@@ -282,7 +283,9 @@ against the release 1.0 DEF.
        have at least 41.0 ps of hold at FF in shift mode, with the timing
        setup of the project's reports, which agrees with the sign-off's.
      - timing of the routed layout; run 013
-     - holds (run 013), not checked by the flow
+     - holds (run 013), not checked by the flow; in release 1.2 no
+       window depends on it, and the paths out of the APB registers have
+       at least 54.7 ps of hold at FF (run 015)
    * - DR-22
      - The interface said that ``apb_presetn`` clears any pending start. A
        start written 1 ns before the reset is still taken, with its

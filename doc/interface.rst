@@ -228,8 +228,9 @@ idle tile's ``out_tdata`` does not change with ``res_tdata``.
 
 In test mode ``clk`` also clocks the APB side, which is the APB registers
 with their status synchronizers and the APB reset synchronizer.
-``apb_pclk`` is ignored and may run or be held. The APB pins are then sampled and driven on
-rising edges of ``clk``, an access takes two ``clk`` cycles, and register
+``apb_pclk`` is ignored and may run or be held. The APB pins are then
+sampled and driven on rising edges of ``clk``, an access takes two ``clk``
+cycles, and register
 writes and reads take effect as in normal operation. Every register of the
 tile therefore shifts on ``clk`` alone. When ``test_mode`` is low again, the
 APB side runs on ``apb_pclk`` and ``clk`` edges no longer reach it.
