@@ -536,3 +536,145 @@ buffers to at least 17 ps, the late side of the release 1.1 window.
 
 The release 1.0 and 1.1 builds never read ``eco/release_1.2/`` or
 ``constraints/release_1.2/``, so both rebuild their released layouts.
+
+Release 1.3
+~~~~~~~~~~~
+
+Releases 1.1 and 1.2 each needed new cells in the base layers, and so a
+full mask set. Release 1.3 adds a set of spare cells to the release 1.2
+layout, so that a fix found later can be made in the metal and via layers
+alone. No released cell is moved, resized or removed, and the RTL, its
+patches and the constraints stay those of release 1.2.
+
+Spare cells
+^^^^^^^^^^^
+
+Each cluster holds the cells below. The mix starts from what our own
+changes needed (release 1.1: scan flip-flops, ``AO32``, inverters, ``AND3``,
+``OR2``, ``OR4`` and a buffer; release 1.2: ``NAND2`` and an inverter) and
+adds what a late control fix usually needs. ``OR4`` is left out, because a
+``NOR2`` and a ``NAND2`` pair build it. Only LVT has sequential cells here,
+and no spare is SLVT.
+
+=======================  =====  ============================================================
+Cell                     Count  Use
+=======================  =====  ============================================================
+``SDFHx1_ASAP7_75t_L``   2      register, a scan flip-flop so that it joins a chain by metal
+``NAND2x1_ASAP7_75t_R``  2      any gate, with the ``NOR2`` and the inverters
+``NOR2x1_ASAP7_75t_R``   2      any gate
+``INVx1_ASAP7_75t_R``    2      inversion, or a hold delay as a pair
+``AOI22x1_ASAP7_75t_R``  1      select or merge of two terms
+``OAI22x1_ASAP7_75t_R``  1      select or merge of two terms
+``XOR2x2_ASAP7_75t_R``   1      compare or parity
+``AO32x1_ASAP7_75t_R``   1      load select of a held register (38 in release 1.1)
+``AND3x1_ASAP7_75t_R``   1      address or state decode
+``OR2x2_ASAP7_75t_R``    1      address or state decode
+``BUFx4_ASAP7_75t_R``    1      strong buffer for a long or loaded net
+``BUFx2_ASAP7_75t_R``    4      hold delay, the cell of the flow's own hold repair
+``ICGx1_ASAP7_75t_L``    1      clock gate, in the control clusters only
+=======================  =====  ============================================================
+
+Each cluster also has one ``TIEHIx1_ASAP7_75t_R`` and one
+``TIELOx1_ASAP7_75t_R``. Every spare input is tied through them to the
+value of the cell's lowest-leakage input state in the TT Liberty, which also
+keeps the output steady: 0 on ``NAND2``, ``AND3`` and both buffers, 1 on
+``NOR2``, the inverter, ``AOI22``, ``OAI22``, ``XOR2``, ``AO32`` and
+``OR2``. A flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` and a clock gate's
+``CLK``, ``ENA`` and ``SE`` are tied low. Outputs stay open. No spare is on
+a scan chain or a clock tree, so the 16 chains keep their lengths.
+
+The clusters stand on a square grid of pitch P over the rows, at the centres
+of the grid squares, where the point is outside every macro and its halo.
+Control clusters stand at the squares' corners, where the P by P square
+around the corner holds at least 20 cells of the control units
+(``tile_ctrl``, ``apb_regs``, ``mix_ctrl``, the forward scheduler, row
+split and column gather, the inverse row and column fetch, ``out_egress``,
+``act_ingress`` and ``weight_stage``), because a late fix is most likely
+there. A cluster is then added at the register farthest from every cluster,
+until each register lies within P/sqrt(2) of a cluster point. The cells of a
+cluster are legalized into the free sites around its point.
+
+P is the largest of 21.6, 24.3, 27.0, 29.7 and 32.4 um (multiples of ten
+rows) that gives 800 to 1,000 spares, about 1% of the placed cells:
+
+=====  ========  ====  =======  =======  ======
+P, um  Clusters  Base  Control  Fill-in  Spares
+=====  ========  ====  =======  =======  ======
+21.6   102       49    39       14       1,977
+24.3   86        47    29       10       1,663
+27.0   69        43    20       6        1,331
+29.7   62        39    19       4        1,197
+32.4   51        26    20       5        989
+=====  ========  ====  =======  =======  ======
+
+We take P = 32.4 um. The reach bound is R = P/sqrt(2) + 2.7 um = 25.6 um,
+from a register's centre to the centre of the nearest spare flip-flop and
+to the nearest cluster that holds every cell of the mix. The 2.7 um (ten
+rows) allow for legalization. A route over sqrt(2) R = 36.2 um adds
+31.9 ps at SS to a ``BUFx2`` driving an ``INVx1``, a small part of the
+714 ps period. Removing one cluster leaves registers up to P from the next
+one, beyond R, so the bound also shows a cluster missing.
+
+A spare is named by its cluster and cell, ``spare_xNN_yMM_<cell>_<k>``,
+where NN and MM are the cluster's place in half-pitch units (for example
+``spare_x07_y03_nand2_1``). The tie cells are ``<cluster>_tiehi`` and
+``<cluster>_tielo``. No released cell or net starts with ``spare_``. The
+spare stage writes the list of spares and ties with their cells, clusters
+and places (``spare/spares.csv``), which the hand-off and our checks read.
+
+Our scan checks count every scan flip-flop, so the floorplan check's scan
+cover, the chain tracer and the scan flush leave out exactly the listed
+spares that no chain reaches. They still fail on a copy with one released
+flip-flop left out of its chain (``make test-spare-scan-cover``). The spare
+report (``scripts/spare_report.tcl``) prints the spares by cell and, for each
+unit, the worst reach of its registers, and fails against R.
+
+Spare stage
+^^^^^^^^^^^
+
+``flow/spare_cells.tcl`` takes the fill out of the release 1.2 final
+database, places the clusters and ties them. Every released cell is locked
+while the legalizer places the spares. A spare whose M2 would come within
+two M2 spacings of a released wire, or whose tied pin lacks two free M2
+tracks above it, goes back to its cluster point and is legalized again, so
+that its tie wire can reach it without moving a released wire.
+
+The router moves regular wires that stand in its way, and a fixed wire type
+does not stop it. The tie nets are therefore routed in a scratch session read
+from DEF (``flow/spare_route.tcl``), in which every released net is special
+and its routed shapes are special wires, so only the 102 tie nets are
+routed. ``scripts/splice_routes.py`` copies their wires into the spare
+stage's DEF, and ``flow/spare_load.tcl`` reads it back, restores the supply
+rules and the do-not-touch marks that DEF drops, and runs the router's check
+on the whole layout. The flow's final stage fills the rows again. The
+sign-off's ``frozen`` check then holds the result to the release 1.2 layout.
+
+Metal-only stage
+^^^^^^^^^^^^^^^^
+
+A later fix is made from the spares by ``flow/metal_eco.tcl``:
+
+- The change list comes from the patched RTL as release 1.1's did, with
+  ``scripts/eco_patch.py``, against the layout's own netlist. The changed
+  cones are then synthesized again with only the spare cells allowed, and a
+  new register becomes a spare scan flip-flop (``scripts/spare_patch.py``).
+  Release 1.1's own list (``OR4``, an SLVT inverter, ``DFFHQN``) would not
+  map.
+- Each new cell goes onto the nearest free spare of its cell. A cell that
+  no spare provides stops the stage before any change, with a list of what
+  is missing.
+- A new flip-flop takes its clock from a nearby leaf net of its own clock,
+  within 24 pins, and never from the leaf of a chain's head. It joins a
+  chain ahead of the nearest released flip-flop of its own clock that is not
+  a chain's head, so an ``apb_pclk`` flip-flop stays in the APB part of
+  chain 3 or 4 ahead of its lockup latch, and no chain ends on a
+  synchronizer's first stage.
+- Hold is repaired at FF in both modes with the release's constraints, by
+  connecting spare ``BUFx2`` cells, or spare inverter pairs when those run
+  out.
+- The used spares leave their tie nets. Tie cells and fill stay. A cell
+  that the change list removes stays in place with its inputs tied and its
+  output open. Only the changed nets are routed again.
+
+The stage adds, removes, resizes and moves no cell, and checks that at the
+end. Its first use is a trial on a copy (see Verification).
