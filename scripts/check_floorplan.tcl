@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/clock_source.tcl
+source scripts/spare_list.tcl
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
 
@@ -440,6 +441,19 @@ proc chain_sinks {net} {
   return $found
 }
 
+# SPARE CELLS
+# Spare flip-flops of a spare list stay out of the scan rules until a chain takes one in. A list
+# that can't be read, or that does not match the layout, leaves every flop in.
+set spares {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  if {[catch {listed_spares $::env(SPARE_LIST)} result]} {
+    verdict spare_list 0 $result
+  } else {
+    set spares $result
+    verdict spare_list 1 "[dict size $spares] spares in $::env(SPARE_LIST)"
+  }
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -509,8 +523,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend lengths $length
   verdict scan_chain [expr {![llength $problems] && $length > 0}] "chain $chain, $length flops[expr {[llength $problems] ? ", [join $problems {, }]" : ""}]"
 }
+set released {}
+set spare_flops 0
+foreach inst $scan_flops {
+  if {[dict exists $spares [$inst getName]] && $inst ni $chained} {
+    incr spare_flops
+  } else {
+    lappend released $inst
+  }
+}
+set scan_flops $released
 set unchained [expr {[llength $scan_flops] - [llength $chained]}]
-verdict scan_cover [expr {$unchained == 0 && [llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $unchained in no chain"
+verdict scan_cover [expr {$unchained == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $unchained in no chain[expr {[dict size $spares] ? ", $spare_flops spare flops left out" : ""}]"
 if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]

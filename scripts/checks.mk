@@ -320,3 +320,67 @@ test-views: views
 	  else echo "planted fault not caught: $$rule"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+
+# SPARE CELLS
+# A layout with spare cells comes with their list. Given SPARE_LIST on the command line, the
+# floorplan check and the scan flush leave out the listed spare flip-flops that no chain reaches,
+# and fail where the list can't be read or does not match the layout. The spare report holds every
+# register of the layout within the spare plan's reach of a spare flip-flop and of a full cluster.
+.PHONY: spare-report test-spare-report test-spare-scan-cover
+
+ECO13_BUILD ?= build/fno_tile_eco13
+SPARE_LAYOUT ?= $(ECO13_BUILD)/final/fno_tile.def
+SPARE_PITCH ?= 32.4
+SPARE_REPORT_LIST = $(or $(SPARE_LIST),$(ECO13_BUILD)/spare/spares.csv)
+SPARE_RELEASE_LAYOUT ?= $(ECO12_BUILD)/final/fno_tile.def
+SPARE_TESTS = $(BAD)/spare
+
+# Arguments: the layout, its spare list and the report without suffix.
+spare_run = LAYOUT=$(1) SPARE_LIST=$(2) SPARE_PITCH=$(SPARE_PITCH) REPORT=$(3).rpt \
+  openroad -no_init -exit scripts/spare_report.tcl > $(3).log 2>&1
+
+spare-report: $(SPARE_LAYOUT)
+	@mkdir -p $(CHECKS)
+	$(call spare_run,$(SPARE_LAYOUT),$(SPARE_REPORT_LIST),$(CHECKS)/spare); \
+	  $(call verdict,^FAIL\|^spare report:,$(CHECKS)/spare.log)
+
+# The report must fail on the release 1.2 layout, which has no spares, both without a list and with
+# the release 1.3 one, and on a copy of the release 1.3 layout without the cluster whose loss leaves
+# the worst reach. Each failure must be the expected one, and the release 1.3 layout must pass.
+test-spare-report: $(SPARE_LAYOUT) $(SPARE_RELEASE_LAYOUT)
+	@mkdir -p $(SPARE_TESTS)
+	rm -f $(SPARE_TESTS)/absent.csv
+	! $(call spare_run,$(SPARE_RELEASE_LAYOUT),$(SPARE_TESTS)/absent.csv,$(SPARE_TESTS)/release_unlisted)
+	grep -h "^FAIL spare_list: cannot read $(SPARE_TESTS)/absent.csv" $(SPARE_TESTS)/release_unlisted.log
+	! $(call spare_run,$(SPARE_RELEASE_LAYOUT),$(SPARE_REPORT_LIST),$(SPARE_TESTS)/release)
+	grep -h "^FAIL layout: no spare cell" $(SPARE_TESTS)/release.log
+	LAYOUT=$< SPARE_LIST=$(SPARE_REPORT_LIST) BAD_LAYOUT=$(SPARE_TESTS)/dropped.def BAD_LIST=$(SPARE_TESTS)/dropped.csv \
+	  openroad -no_init -exit tests/spare/drop_cluster.tcl > $(SPARE_TESTS)/drop_cluster.log 2>&1 \
+	  || { tail -5 $(SPARE_TESTS)/drop_cluster.log; false; }
+	grep -h "^drop cluster:" $(SPARE_TESTS)/drop_cluster.log
+	! $(call spare_run,$(SPARE_TESTS)/dropped.def,$(SPARE_TESTS)/dropped.csv,$(SPARE_TESTS)/dropped)
+	grep -h "^FAIL" $(SPARE_TESTS)/dropped.log | cut -c1-200
+	grep -q "^FAIL reach: [0-9]* registers farther than" $(SPARE_TESTS)/dropped.log
+	! grep "^FAIL" $(SPARE_TESTS)/dropped.log | grep -v "^FAIL reach:"
+	$(call spare_run,$<,$(SPARE_REPORT_LIST),$(SPARE_TESTS)/layout); \
+	  $(call verdict,^FAIL\|^spare report:,$(SPARE_TESTS)/layout.log)
+
+# A copy of the release 1.3 layout has one released flip-flop taken out of chain 5. With the spare
+# list the floorplan check must fail on scan cover alone, with that one flop in no chain. Given a
+# list that does not exist, the floorplan check and the chain tracer must both fail.
+test-spare-scan-cover: $(SPARE_LAYOUT)
+	@mkdir -p $(SPARE_TESTS)
+	rm -f $(SPARE_TESTS)/absent.csv
+	! PLACED_DEF=$< SPARE_LIST=$(SPARE_TESTS)/absent.csv $(CHECK_FLOORPLAN) > $(SPARE_TESTS)/unlisted_floorplan.log 2>&1
+	grep -h "^FAIL spare_list: cannot read $(SPARE_TESTS)/absent.csv" $(SPARE_TESTS)/unlisted_floorplan.log | cut -c1-200
+	! LAYOUT=$< SPARE_LIST=$(SPARE_TESTS)/absent.csv NETLIST=$(SPARE_TESTS)/unlisted.v CHAINS=$(SPARE_TESTS)/unlisted.svh \
+	  openroad -no_init -exit tests/scan/trace_chains.tcl > $(SPARE_TESTS)/unlisted_trace.log 2>&1
+	grep -h "scan chains: cannot read $(SPARE_TESTS)/absent.csv" $(SPARE_TESTS)/unlisted_trace.log | cut -c1-200
+	LAYOUT=$< BAD_LAYOUT=$(SPARE_TESTS)/skipped_flop.def openroad -no_init -exit tests/spare/skip_flop.tcl \
+	  > $(SPARE_TESTS)/skip_flop.log 2>&1 || { tail -5 $(SPARE_TESTS)/skip_flop.log; false; }
+	grep -h "^skip flop:" $(SPARE_TESTS)/skip_flop.log | cut -c1-200
+	! PLACED_DEF=$(SPARE_TESTS)/skipped_flop.def SPARE_LIST=$(SPARE_REPORT_LIST) $(CHECK_FLOORPLAN) \
+	  > $(SPARE_TESTS)/skipped_flop.log 2>&1
+	grep -h "^FAIL\|^PASS spare_list\|^floorplan check" $(SPARE_TESTS)/skipped_flop.log | cut -c1-200
+	grep -q "^FAIL scan_cover: [0-9]* scan flops, 1 in no chain, [1-9][0-9]* spare flops left out$$" $(SPARE_TESTS)/skipped_flop.log
+	test $$(grep -c "^FAIL" $(SPARE_TESTS)/skipped_flop.log) -eq 1

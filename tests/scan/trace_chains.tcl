@@ -1,3 +1,4 @@
+source scripts/spare_list.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -8,6 +9,15 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_128x64} {
 }
 read_def $::env(LAYOUT)
 set block [ord::get_db_block]
+
+# SPARE CELLS
+# Spare flip-flops of a spare list are left out of the count, unless a chain reaches them.
+set spares {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  if {[catch {listed_spares $::env(SPARE_LIST)} spares]} {
+    error "scan chains: $spares"
+  }
+}
 
 # NETLIST
 # Taps and fill have no function and stay out of the simulation.
@@ -38,6 +48,7 @@ if {$chain_count == 0} {
 set lengths {}
 set inversions {}
 set traced {}
+set reached {}
 set chained 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -74,6 +85,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set visited [$inst getName] 1
     if {[string match SDF* $master] && $pin eq "QN"} {
       incr flops
+      dict set reached [$inst getName] 1
       set parity [expr {1 - $parity}]
       set input SI
     } elseif {[string match DLL* $master]} {
@@ -108,12 +120,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # FLOPS OUTSIDE THE CHAINS
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[dict exists $spares [$inst getName]] && ![dict exists $reached [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 puts "scan chains: $chained of $scan_flops scan flops reached from the scan outputs"
+if {[dict size $spares]} {
+  puts "scan chains: $spare_flops spare flops of $::env(SPARE_LIST) on no chain, left out"
+}
 
 # BENCH PARAMETERS
 set file [open $::env(CHAINS) w]
