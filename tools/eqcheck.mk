@@ -3,6 +3,9 @@
 EQCHECK = eqcheck
 EQCHECK_BUILD ?= $(BUILD)
 EQCHECK_RTL ?= $(RTL)
+# The build whose synthesis gives the stages. A layout ECO without synthesis of its own takes
+# those of the release whose RTL it keeps.
+EQCHECK_SYNTH_BUILD ?= $(EQCHECK_BUILD)
 EQCHECK_DIR = $(EQCHECK_BUILD)/eqcheck
 EQCHECK_INPUTS = $(EQCHECK_DIR)/inputs
 EQCHECK_BUDGET = 600
@@ -35,10 +38,10 @@ $(EQCHECK_INPUTS)/synth.v: $(EQCHECK_BUILD)/synth/fno_tile.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(EQCHECK_INPUTS)/stages/hints.lec: $(EQCHECK_BUILD)/synth/fno_tile.v
+$(EQCHECK_INPUTS)/stages/hints.lec: $(EQCHECK_SYNTH_BUILD)/synth/fno_tile.v
 	rm -rf $(@D)
 	mkdir -p $(EQCHECK_INPUTS)
-	cp -r $(EQCHECK_BUILD)/synth/stages $(@D)
+	cp -r $(EQCHECK_SYNTH_BUILD)/synth/stages $(@D)
 
 # FINAL NETLIST
 $(EQCHECK_DIR)/fno_tile_final.v $(EQCHECK_INPUTS)/final.v &: $(EQCHECK_BUILD)/final/fno_tile.odb tools/eqcheck/write_netlist.tcl
@@ -92,3 +95,9 @@ equivalence-eco:
 .PHONY: equivalence-eco12
 equivalence-eco12:
 	$(MAKE) eqcheck EQCHECK_BUILD=$(ECO12_BUILD) EQCHECK_RTL='$$(ECO12_RTL)'
+
+# The release 1.3 final netlist against the release 1.2 RTL, which it keeps. Its spares drive
+# nothing.
+.PHONY: equivalence-eco13
+equivalence-eco13:
+	$(MAKE) eqcheck-final EQCHECK_BUILD=$(ECO13_BUILD) EQCHECK_SYNTH_BUILD=$(ECO12_BUILD) EQCHECK_RTL='$$(ECO12_RTL)'
