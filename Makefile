@@ -2,13 +2,15 @@ BUILD = build/fno_tile
 ECO_BUILD = build/fno_tile_eco
 ECO12_BUILD = build/fno_tile_eco12
 ECO12_CONSTRAINTS = constraints/release_1.2
+ECO13_BUILD = build/fno_tile_eco13
 # The layout that is signed off and handed over, with its constraints. Release 1.1 is a functional
-# ECO on the release 1.0 layout, which the flow's stages rebuild in $(BUILD), and release 1.2 puts a
-# test clock select into the release 1.1 layout.
-SIGNED = $(ECO12_BUILD)
+# ECO on the release 1.0 layout, which the flow's stages rebuild in $(BUILD), release 1.2 puts a
+# test clock select into the release 1.1 layout, and release 1.3 adds spare cells to the release 1.2
+# layout. Release 1.3 keeps the RTL and constraints of release 1.2.
+SIGNED = $(ECO13_BUILD)
 SIGNED_CONSTRAINTS = $(ECO12_CONSTRAINTS)
-RELEASE = 1.2
-SIGNOFF_CONFIG = signoff/fno_tile_eco12.toml
+RELEASE = 1.3
+SIGNOFF_CONFIG = signoff/fno_tile_eco13.toml
 THREADS = 4
 LANES = 8
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -107,7 +109,8 @@ SIGNED_CHECKS = CHECKS=$(SIGNED)/checks LOOP_NETLIST=$(SIGNED)/final/fno_tile.de
   SCAN_LAYOUT=$(SIGNED)/final/fno_tile.def XCHECK_NETLIST=$(SIGNED)/final/fno_tile.def \
   FLOORPLAN_LAYOUT=$(SIGNED)/final/fno_tile.def SKEW_LAYOUT=$(SIGNED)/final/fno_tile.def \
   SDC=$(SIGNED_CONSTRAINTS)/fno_tile_func.sdc SHIFT_SDC=$(SIGNED_CONSTRAINTS)/fno_tile_shift.sdc \
-  SKEW_SDC=$(SIGNED_CONSTRAINTS)/fno_tile_shift.sdc
+  SKEW_SDC=$(SIGNED_CONSTRAINTS)/fno_tile_shift.sdc SPARE_LIST=$(SIGNED)/spare/spares.csv \
+  SPARE_LAYOUT=$(SIGNED)/final/fno_tile.def
 
 # HAND-OFF
 # The views, the loop report at both corners and a manifest of their checksums and commit.
@@ -120,22 +123,25 @@ handoff: views
 	cp $(VIEWS) $(HANDOFF)/
 	cp $(SIGNED)/checks/loop_slow.rpt $(HANDOFF)/fno_tile_loop_slow.rpt
 	cp $(SIGNED)/checks/loop_fast.rpt $(HANDOFF)/fno_tile_loop_fast.rpt
+	cp $(SIGNED)/spare/spares.csv $(HANDOFF)/fno_tile_spares.csv
 	python3 scripts/check_views.py $(HANDOFF)
-	python3 scripts/manifest.py $(HANDOFF) $(RELEASE)
+	python3 scripts/manifest.py $(HANDOFF) $(RELEASE) --spares
 
 # SIGN-OFF
-# The release 1.0 layout is rebuilt to GDS and the ECOs of releases 1.1 and 1.2 applied to it. The
-# sign-off command runs on the result, then the project's own checks, and each prints one line. Any
-# failure fails the target.
+# The release 1.0 layout is rebuilt to GDS and the ECOs of releases 1.1, 1.2 and 1.3 applied to it.
+# The sign-off command runs on the result, then the project's own checks, and each prints one line.
+# Any failure fails the target.
 # SIGNOFF_OPTIONS=--release applies the release bars.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(SIGNED)/signoff_logs
 # The sign-off reads the resynthesized netlist of release 1.2, which the layout stages do not need.
+# Release 1.3 has the same RTL, so that netlist serves it too.
 # test-eco-patch holds release 1.1's committed netlist patch to a new generation. The scan flush
 # runs with both clocks and with apb_pclk held low, and the skewed shift timing with apb_pclk 60 ps
 # ahead of clk and 30 ps behind it.
-OWN_CHECKS = check-release-layout check-release-1.1-layout test-eco-patch check-floorplan loop-report clock-report \
-  slvt-share scan-flush scan-flush-held skew-timing xcheck handoff
+OWN_CHECKS = check-release-layout check-release-1.1-layout check-release-1.2-layout test-eco-patch check-floorplan \
+  loop-report clock-report slvt-share scan-flush scan-flush-held skew-timing xcheck spare-report \
+  check-spare-except handoff
 
 signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO12_BUILD)/design.json $(ECO12_BUILD)/synth/fno_tile.v
 	@rm -rf $(SIGNOFF_LOGS)
@@ -285,6 +291,44 @@ include tools/eco12.mk
 
 .PHONY: eco12-layout
 eco12-layout: check-release-layout check-release-1.1-layout $(ECO12_BUILD)/final/fno_tile.gds $(ECO12_BUILD)/final/fno_tile.png
+
+# RELEASE 1.2 LAYOUT
+# Release 1.3 starts from the release 1.2 final layout, which the ECO above rebuilds. Its DEF must be
+# the one that release 1.2 signed off (run 015).
+.PHONY: check-release-1.2-layout
+check-release-1.2-layout: $(ECO12_BUILD)/final/fno_tile.def
+	md5sum -c eco/release_1.2_final_def.md5
+
+# RELEASE 1.3 SPARES
+# Spare cells in clusters over the release 1.2 layout, for later metal-only changes. The RTL, its
+# patches and the constraints are those of release 1.2.
+include tools/eco13.mk
+
+.PHONY: eco13-layout
+eco13-layout: check-release-layout check-release-1.1-layout check-release-1.2-layout \
+  $(ECO13_BUILD)/final/fno_tile.gds $(ECO13_BUILD)/final/fno_tile.png
+
+# The sign-off's clock tree rule counts each spare flip-flop and clock gate as an added sink, though
+# its clock pin is tied low. The configuration excepts them by name, and the names must be exactly
+# those of the spare list. A list with one name too few must fail.
+SPARE_EXCEPT_MASTERS = SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L
+.PHONY: check-spare-except test-spare-except
+check-spare-except: $(ECO13_BUILD)/spare/spares.csv
+	python3 scripts/spare_names.py --check $(SIGNOFF_CONFIG) $< $(SPARE_EXCEPT_MASTERS)
+
+test-spare-except: $(ECO13_BUILD)/spare/spares.csv
+	mkdir -p $(ECO13_BUILD)/tests
+	grep -v '"spare_x01_y01_sdfh_0",' $(SIGNOFF_CONFIG) > $(ECO13_BUILD)/tests/short_except.toml
+	! python3 scripts/spare_names.py --check $(ECO13_BUILD)/tests/short_except.toml $< $(SPARE_EXCEPT_MASTERS) \
+	  > $(ECO13_BUILD)/tests/short_except.log 2>&1
+	grep "^spare_names: FAIL" $(ECO13_BUILD)/tests/short_except.log
+
+# TRIAL METAL-ONLY CHANGE
+# A planted change made from the spares of a copy of the release 1.3 layout. It is no release, and
+# make signoff does not run it.
+include tests/spare/trial.mk
+include tools/trial.mk
+include tools/metal_eco.mk
 
 # TESTS
 include tests/unit/unit.mk

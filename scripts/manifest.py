@@ -1,3 +1,4 @@
+import csv
 import hashlib
 import subprocess
 import sys
@@ -43,11 +44,35 @@ def commit():
     return f"{head.stdout.strip()} ({state})"
 
 
+SPARES = f"{TOP}_spares.csv"
+SPARE_HEADER = ["name", "master", "kind", "cluster", "x_um", "y_um"]
+
+
+def spare_lines(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != SPARE_HEADER:
+        sys.exit(f"manifest: FAIL, {path.name} does not start with {','.join(SPARE_HEADER)}")
+    lines = []
+    for row in rows[1:]:
+        if len(row) != len(SPARE_HEADER):
+            sys.exit(f"manifest: FAIL, unreadable line in {path.name}: {','.join(row)}")
+        name, master, kind, cluster, x, y = row
+        if kind == "spare":
+            lines.append(f"{name:32} {master:24} ({float(x):.3f}, {float(y):.3f})")
+    if not lines:
+        sys.exit(f"manifest: FAIL, no spare cell in {path.name}")
+    return lines
+
+
 def main():
-    folder = Path(sys.argv[1])
-    release = sys.argv[2] if len(sys.argv) > 2 else ""
+    arguments = [argument for argument in sys.argv[1:] if argument != "--spares"]
+    folder = Path(arguments[0])
+    release = arguments[1] if len(arguments) > 1 else ""
     if not release:
         sys.exit("manifest: FAIL, no release named")
+    if "--spares" in sys.argv:
+        CONTENTS[SPARES] = ("spare cells: name, cell, kind, cluster and lower-left corner in um", "")
     found = sorted(path.name for path in folder.iterdir() if path.name != "MANIFEST")
     missing = sorted(set(CONTENTS) - set(found))
     unknown = sorted(set(found) - set(CONTENTS))
@@ -64,6 +89,10 @@ def main():
         lines.append(f"    {len(data)} bytes, {content}")
         if note:
             lines.append(f"    {note}")
+    if SPARES in CONTENTS:
+        spares = spare_lines(folder / SPARES)
+        lines += ["", f"Spare cells ({len(spares)}), for metal-only changes, inputs tied and outputs open:"]
+        lines += [f"    {line}" for line in spares]
     (folder / "MANIFEST").write_text("\n".join(lines) + "\n")
     print(f"manifest: {len(CONTENTS)} files in {folder / 'MANIFEST'}, release {release}, commit {commit()}")
 

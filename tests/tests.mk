@@ -13,8 +13,8 @@ test-cases: $(ECO_BUILD)/design.json $(ECO12_BUILD)/design.json
 	python3 tests/cases/gen_cases.py --check --design $(ECO12_BUILD)/design.json --config $(SIGNOFF_CONFIG)
 
 # SIGN-OFF GROUPS
-# On the signed design, release 1.2: the patched RTL and bench, and the ECO'd layout. The early check
-# reads the layout that the select stage placed and routed.
+# On the signed design, release 1.3, whose RTL and bench are those of release 1.2. The early check
+# reads the layout that release 1.2's select stage placed and routed.
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 
 signoff-function: $(ECO12_BUILD)/design.json
@@ -28,9 +28,10 @@ signoff-layout: $(SIGNED)/final/fno_tile.def $(SIGNED)/final/fno_tile.gds
 	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
 
 # CONTINUOUS INTEGRATION
-# The release 1.0 flow runs to its final layout, the ECO of release 1.1 on it, and that of release
-# 1.2 on the result. The sign-off groups, the bench's own builds and the checks of the views judge
-# release 1.2. Each release's new tests must fail on the release before it.
+# The release 1.0 flow runs to its final layout, the ECO of release 1.1 on it, that of release 1.2
+# on the result, and the spare stages of release 1.3 on that. The sign-off groups, the bench's own
+# builds and the checks of the views judge the signed release. Each release's new tests must fail on
+# the release before it, and the trial change's bench run and metal-only stage on release 1.2.
 ci:
 	$(MAKE) test-model
 	$(MAKE) eco-source
@@ -51,7 +52,18 @@ ci:
 	$(MAKE) check-release-1.1-layout
 	$(MAKE) scan-flush-held-release
 	$(MAKE) eco12-layout
-	$(MAKE) scan-flush-held SCAN_LAYOUT=$(SIGNED)/final/fno_tile.def CHECKS=$(SIGNED)/checks
+	$(MAKE) trial-bench-release
+	$(MAKE) trial-bench
+	$(MAKE) trial-spare-check-release
+	$(MAKE) trial-spare-check
+	$(MAKE) test-metal-eco-release
+	$(MAKE) eco13-layout
+	$(MAKE) check-spare-except
+	$(MAKE) test-spare-except
+	$(MAKE) test-spare-report
+	$(MAKE) test-spare-scan-cover
+	$(MAKE) scan-flush-held SCAN_LAYOUT=$(SIGNED)/final/fno_tile.def CHECKS=$(SIGNED)/checks \
+	  SPARE_LIST=$(SIGNED)/spare/spares.csv
 	$(MAKE) test-floorplan-wires
 	$(MAKE) test-clock-source
 	$(MAKE) signoff-early
@@ -59,6 +71,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) equivalence-eco
 	$(MAKE) equivalence-eco12
+	$(MAKE) equivalence-eco13
 	$(MAKE) signoff-layout
 
 # LANE COUNTS
