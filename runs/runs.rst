@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack is in ps at the slow
 corner (setup) or the fast corner (hold); area is the standard-cell and macro
-area in um2. The ECOs of releases 1.1 and 1.2 route only the nets that they
+area in um2. The ECOs of releases 1.1 to 1.3 route only the nets that they
 change, so they have no global-route overflow figure.
 
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
@@ -25,4 +25,5 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 014    3db46ec  release     +8.7   0      +7.5    --        0      38,700  :doc:`014_release_1_1` (pass)
 015    9089207  ECO 1.2     +13.9  0      +7.9    --        0      38,702  :doc:`015_release_1_2_eco` (pass)
 016    9089207  release     +13.9  0      +7.9    --        0      38,702  :doc:`016_release_1_2` (pass)
+017    b78ff91  spares 1.3  +13.7  0      +7.9    --        0      38,829  :doc:`017_release_1_3_spares` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================

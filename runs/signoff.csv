@@ -1,6 +1,6 @@
 name,figure,value
 fno_tile,bench_plane_cycles,768
-fno_tile,cell_area_um2,13509.3
+fno_tile,cell_area_um2,13636.5
 fno_tile,core_area_um2,57430.2
 fno_tile,die_area_um2,59549.7
 fno_tile,excepted_endpoints,3304
@@ -8,8 +8,8 @@ fno_tile,exceptions,14
 fno_tile,hold_slack_ns,0.007924
 fno_tile,max_delays_ns,24.428
 fno_tile,period_ns,0.714
-fno_tile,power_mw,140.478
-fno_tile,setup_slack_ns,0.01385
+fno_tile,power_mw,140.481
+fno_tile,setup_slack_ns,0.013692
 fno_tile,synth_cells,73384
 fno_tile,timed_endpoints,68758
-fno_tile,wire_length_um,679190
+fno_tile,wire_length_um,680194
