@@ -102,6 +102,7 @@ macros = defaultdict(list)
 bins = defaultdict(lambda: defaultdict(float))
 unit_counts = defaultdict(int)
 lane_points = defaultdict(list)
+spare_clusters = defaultdict(list)
 for instance in top.each_inst():
     name = instance.property("name")
     if name is None:
@@ -119,6 +120,10 @@ for instance in top.each_inst():
         macros[group].append(box)
         continue
     if physical_cells.match(master):
+        continue
+    spare = re.match(r"(spare_x\d+_y\d+)_", name)
+    if spare:
+        spare_clusters[spare.group(1)].append(box.center())
         continue
 
     unit = next((index for index, (pattern, _, _) in enumerate(units) if re.match(pattern, name)), None)
@@ -158,7 +163,8 @@ for _, label in pin_groups:
         stop(f"no pin found for {label}")
 
 print(f"picture: die {die.width():.3f} x {die.height():.3f} um, {sum(len(boxes) for boxes in macros.values())} macros, "
-      f"{sum(unit_counts.values())} logic cells, {sum(len(points) for points in pins.values())} signal pins")
+      f"{sum(unit_counts.values())} logic cells, {sum(len(points) for points in pins.values())} signal pins, "
+      f"{len(spare_clusters)} spare clusters")
 
 # PICTURE LAYOUT
 picture = pya.Layout()
@@ -226,6 +232,13 @@ for lane, points in sorted(lane_points.items()):
     y = sorted(point.y for point in points)[len(points) // 2]
     text(str(lane), x, y, 4.5, "text", background="label box")
 
+# SPARE CLUSTERS
+# One mark at the mean place of each cluster's cells, which are too small to show.
+for points in spare_clusters.values():
+    x = sum(point.x for point in points) / len(points)
+    y = sum(point.y for point in points) / len(points)
+    canvas.shapes(layer("spare")).insert(pya.DBox(x - 1.6, y - 1.6, x + 1.6, y + 1.6))
+
 # DIE AND PINS
 canvas.shapes(layer("die")).insert(die)
 tick = 4.0
@@ -268,6 +281,10 @@ legend_y -= 3
 canvas.shapes(layer("macro")).insert(pya.DBox(legend_x, legend_y - 3, legend_x + 6, legend_y + 3))
 text("SRAM macro", legend_x + 9, legend_y, 4.5, "text", align="left")
 legend_y -= row_pitch
+if spare_clusters:
+    canvas.shapes(layer("spare")).insert(pya.DBox(legend_x + 1.4, legend_y - 1.6, legend_x + 4.6, legend_y + 1.6))
+    text("spare cell cluster", legend_x + 9, legend_y, 4.5, "text", align="left")
+    legend_y -= row_pitch
 text(f"die {die.width():.1f} x {die.height():.1f} um", legend_x, legend_y, 4.5, "text", align="left")
 
 # RENDER
@@ -298,6 +315,7 @@ for name in sorted(layers):
 show("macro", 0xe6e6e6, 0x303030, width=2)
 show("die", 0x000000, 0x404040, width=2, hollow=True)
 show("pin", 0x404040)
+show("spare", 0x000000, 0xffffff)
 show("label box", 0xffffff)
 show("text", 0x202020)
 
