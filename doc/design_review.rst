@@ -456,3 +456,125 @@ window of DR-12, because no register shifts on ``apb_pclk`` in release 1.2.
        release 1.2 step stitches chains.
      - none
      - open as a known weakness
+
+Release 1.3 change
+------------------
+
+The release 1.3 change (spare clusters on the release 1.2 layout, the
+routing of their ties with the released wiring held, and the metal-only
+stage with its trial) was reviewed as built, from the requirements, the
+plan and the scripts. Rows DR-35 to DR-39 are the cases that the plan of the
+change named before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-35
+     - Spare ``SDFHx1`` cells on no chain fail the floorplan check's scan
+       cover and the chain tracer, which count every scan flip-flop, so
+       ``make signoff`` and CI fail on release 1.3.
+     - high
+     - Given the spare list, the floorplan check, the chain tracer and the
+       scan flush leave out exactly the listed spares that no chain reaches.
+       A list that can't be read, or that names a cell the layout lacks or
+       holds with another cell, fails them.
+     - ``make check-floorplan`` and ``scan-flush`` on release 1.3; ``make
+       test-spare-scan-cover`` (one released flip-flop unchained)
+     - passes (run 017)
+   * - DR-36
+     - A change list from a full-library synthesis holds cells that no spare
+       provides (release 1.1's had ``OR4``, an SLVT inverter and ``DFFHQN``
+       flip-flops), so the stage stops on any realistic fix.
+     - high
+     - The changed cones are synthesized again with only the spare cells
+       allowed, and a new register becomes a spare scan flip-flop.
+     - ``make trial-spare-check`` (the trial's list maps onto spares alone)
+       and ``trial-spare-check-release`` (release 1.1's list does not)
+     - passes (run 018)
+   * - DR-37
+     - A metal-only change can't add a hold buffer, and release 1.2's four
+       cells needed 27. Without spare hold buffers the trial misses hold at
+       FF.
+     - high
+     - Every cluster holds four ``BUFx2`` and two inverters, and the stage
+       repairs hold at FF in both modes with them alone.
+     - sign-off ``slack`` on the trial layout; the stage's hold step with a
+       hand-written patch whose new flip-flop was short of hold
+     - slack passes (run 018), where no path of the change was short and no
+       buffer was needed; the buffer step was seen only on an earlier
+       release 1.3 layout, and the inverter pairs never
+   * - DR-38
+     - A spare flip-flop linked into the wrong domain's part of a chain
+       crosses without a lockup latch, and the zero-delay flush still
+       passes.
+     - medium
+     - The stage links a new flip-flop ahead of the nearest released
+       flip-flop of its own clock that is not a chain's head.
+     - floorplan check (clock of each chain part), both scan flushes and
+       shift hold at FF on the trial layout
+     - passes (run 018): the new ``apb_pclk`` flip-flop is in chain 4's APB
+       part, and shift hold at FF is +7.9 ps
+   * - DR-39
+     - Routing the tie nets moves released wires, clock trunks among them, so
+       released slack can drift and "no released net is routed again" is
+       false.
+     - high
+     - The tie nets are routed in a scratch session in which every released
+       net is special, and only their wires are spliced back.
+     - sign-off ``frozen`` (``nets_rerouted`` against release 1.2); setup
+       and hold against run 015
+     - passes (run 017): the 102 rerouted nets are the tie nets
+   * - DR-40
+     - The plain OpenROAD router, in the scratch session, laid tie wires
+       over held wires without a marker, and the final stage then moved 33
+       released nets, a clock leaf among them, to clear the shorts.
+     - high
+     - The tie nets are routed by the layout tool's own router in that
+       session. Spares keep their own M2 two spacings clear of released
+       wires and need two free M2 tracks over each tied pin. The loaded
+       layout is checked whole before the final stage.
+     - route check of the loaded layout (``flow/spare_load.tcl``); sign-off
+       ``frozen`` and ``routing``
+     - passes (run 017)
+   * - DR-41
+     - The change list is made against release 1.2's resynthesized netlist,
+       whose gate names differ from the layout's, so a patch line can name
+       another cell of the layout.
+     - high
+     - The list is made against the layout's own netlist, written from the
+       start DEF.
+     - the trial's equivalence proof and sign-off ``slack`` on the trial
+     - passes (run 018)
+   * - DR-42
+     - ``scripts/eco_patch.py`` compares cones on 4,096 random patterns,
+       which almost never select one 12-bit address, so it left the
+       ``STATUS`` read path as released.
+     - high
+     - The trial's list compares every cone of up to 22 inputs on all
+       patterns (``scripts/spare_patch.py exact``). ``scripts/eco_patch.py``
+       itself stays as release 1.1 used it.
+     - the proof of the trial netlist against the trial RTL
+     - passes (run 018); release 1.1's list keeps the random test
+   * - DR-43
+     - The sign-off's ``clock_tree`` rule counts each spare flip-flop and
+       clock gate as an added sink, though its clock pin is tied low.
+     - low
+     - ``[frozen]`` excepts the 122 cells by name, and ``make
+       check-spare-except`` holds that list to the spare list.
+     - ``make check-spare-except`` and ``test-spare-except``
+     - passes (run 017)
+   * - DR-44
+     - A new flip-flop linked ahead of a chain's head becomes the head when
+       the head's scan input passes two buffers (the port buffer and a hold
+       delay) and the head test follows one.
+     - medium
+     - The head test follows any buffers back to the port.
+     - floorplan check on the trial layout
+     - passes (run 018)

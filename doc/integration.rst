@@ -3,10 +3,11 @@ Integration notes
 
 ``fno_tile`` is handed to chip integration as a hard block. ``make handoff``
 writes the views, the loop report at both corners and a manifest of their
-checksums, release and commit into ``build/fno_tile_eco12/handoff/``, and
+checksums, release and commit into ``build/fno_tile_eco13/handoff/``, and
 checks the views against each other. ``make signoff`` rebuilds the block
-from its RTL, applies the ECOs of releases 1.1 and 1.2 and signs it off.
-The figures below come from the release 1.2 layout of run 015 in ``runs/``.
+from its RTL, applies the ECOs of releases 1.1, 1.2 and 1.3 and signs it
+off. The figures below come from the release 1.2 layout of run 015 in
+``runs/``, and where release 1.3 changed them, from run 017.
 
 Figures marked as estimates rest on the SRAM models: the macros' views are
 abstract and typical only, and their power is the specification's estimate.
@@ -29,7 +30,9 @@ File                       Content
 ``fno_tile_shift.sdc``     scan shift constraints
 ``fno_tile_loop_*.rpt``    accumulate loop, broadcast and stall paths of every lane,
                            setup at SS and hold at FF
-``MANIFEST``               checksum and content of each file, and the commit
+``fno_tile_spares.csv``    spare cells: name, cell, kind, cluster and place
+``MANIFEST``               checksum and content of each file, the commit, and
+                           every spare with its cell and place
 =========================  ==========================================================
 
 The SRAM macros (fakeram7_256x256, fakeram7_256x32, fakeram7_128x64) have
@@ -194,6 +197,27 @@ Release 1.2 changes only how the APB registers are clocked in test mode:
   one core period beyond their input delay.
 - The hand-off folder, ``build/fno_tile_eco12/handoff/``, names release 1.2
   in its manifest.
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells and changes nothing at the block's edge:
+
+- Ports, pins, pin order, outline, power grid, macros, clock trees and
+  every released cell and wire are release 1.2's. The sign-off's ``frozen``
+  check held the layout to the release 1.2 final DEF: 1,091 cells added,
+  none removed, resized or moved, and only the 102 new tie nets routed
+  (run 017).
+- The 989 spares stand in 51 clusters, each with its own tie cells. Their
+  inputs are tied and their outputs open, and none is on a scan chain or a
+  clock tree, so the chains keep their lengths (982 to 1,020).
+- The timing views are written again from the release 1.3 layout. Worst
+  setup is 0.16 ps lower and hold is unchanged. The SPEF has the tie nets.
+- A later fix inside the block can use the spares by metal and via changes
+  alone (``doc/plan.rst``, Release 1.3). Such a fix changes the block's
+  netlist, views and perhaps a chain's length, and comes as a new release.
+- The hand-off folder, ``build/fno_tile_eco13/handoff/``, holds the spare
+  list, and its manifest names release 1.3 and lists every spare.
 
 Not checked
 -----------

@@ -367,6 +367,58 @@ sign-off ``equiv``               15,762 registers (run 015)
                                  because ``apb_pclk`` reaches no register in shift mode
 ===============================  ===============================================================
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cells whose outputs drive nothing, so the bench,
+coverage and mutants are those of release 1.2. The checks that see the
+spares are these:
+
+- The spare report (``make spare-report``) counts the spares by cell and
+  measures each unit's reach to a spare flip-flop and to a full cluster
+  against the plan's bound. ``make test-spare-report`` requires it to fail
+  on the release 1.2 layout with no list (``FAIL spare_list: cannot read``)
+  and with the release 1.3 list (``FAIL layout: no spare cell``), and on a
+  copy of release 1.3 without the cluster whose loss leaves the worst reach
+  (``spare_x16_y10``: 451 registers beyond 25.61 um, worst 40.98 um), each
+  on its own FAIL line.
+- With ``SPARE_LIST`` the floorplan check, the chain tracer and the scan
+  flush leave out the listed spares that no chain reaches. A list that can't
+  be read or does not match the layout fails them. ``make
+  test-spare-scan-cover`` takes one released flip-flop out of chain 5 in a
+  copy, and the floorplan check must then fail on scan cover alone with one
+  flip-flop in no chain.
+- ``make check-spare-except`` holds the sign-off's clock tree exceptions to
+  the spare flip-flops and clock gates of the list, and ``make
+  test-spare-except`` sees it fail on a copy with four names missing.
+- The manifest of the hand-off fails on a spare list with another header or
+  none.
+
+Trial metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trial`` plants a change of the kind a late fix brings and makes it
+from the spares of a copy of release 1.3 (run 018). It is no release, and
+``make signoff`` does not run it. CI runs its cases that must fail and the
+spare test of its change list.
+
+==================================  =====================================================
+Check                               Trial
+==================================  =====================================================
+``make trial-bench-release``        ``access_error`` fails on the release 1.2 RTL
+``make trial-bench``                passes on the trial RTL
+``make trial-spare-check-release``  release 1.1's list fails, 42 of 124 cells no spare
+``make trial-spare-check``          all 22 cells of the trial's list are spares
+``make trial-spare-proof``          spare-only list equal to the full-library list;
+                                    a copy with a ``NOR2`` for a ``NAND2`` is not
+``make test-metal-eco-release``     the stage stops on release 1.2 and lists 22 cells
+``make trial-signoff``              ``frozen`` with ``base_layers``, routing and slack
+                                    pass
+``make trial-checks``               floorplan check and both scan flushes pass
+``make equivalence-trial``          final netlist equal to the trial RTL (``scan_en`` 0)
+``make trial-gate-bench``           ``access_error`` passes on the trial's final netlist
+==================================  =====================================================
+
 Known weaknesses
 ----------------
 
@@ -408,3 +460,15 @@ Known weaknesses
   APB registers are about 18 ps later against the ``clk`` registers, and the
   released delay buffers cannot change. The late side is repaired to at
   least 17 ps, and the figures are in run 015.
+- ``scripts/eco_patch.py`` compares a changed cone on 4,096 random patterns,
+  and almost never selects one 12-bit address, so it left the trial's
+  ``STATUS`` read path as released. The trial's list compares every cone of
+  up to 22 inputs on all patterns. Release 1.1's list was made with the
+  random test, and its proofs passed.
+- The metal-only stage's hold repair with spare inverter pairs, once the
+  spare buffers run out, and its retry on a pin the router can't reach were
+  never triggered. The trial needed no hold delay, and the buffer step was
+  seen only with a hand-written patch on an earlier release 1.3 layout.
+- The trial's proof against its RTL renames the used spare flip-flop to the
+  register it holds in a copy of the netlist. Without the rename the proof
+  ended undecided after 530 s.

@@ -108,10 +108,42 @@ The SLVT share falls because the spares add cells and no SLVT one.
 Our checks
 ----------
 
-Every check of ``make signoff`` passed. With the spare list, the floorplan
+Every check of ``make signoff`` but the spare report passed (see below). With
+the spare list, the floorplan
 check and the scan flush leave out the 102 spare flip-flops::
 
     PASS spare_list: 989 spares in build/fno_tile_eco13/spare/spares.csv
     PASS scan_cover: 15751 scan flops, 0 in no chain, 102 spare flops left out
     PASS scan_balance: 16 chains of 982 to 1020 flops
     scan flush: PASS 16 chains, 15751 scan flops, 1084 cycles at 10 ns
+
+The spare report passes with every unit inside the 25.61 um bound::
+
+    spare report: PASS 989 spares in 51 clusters, 51 full, worst reach 21.63 um to a spare flip-flop
+      and 22.30 um to a full cluster, bound 25.61 um; 36.22 um adds 31.9 ps at SS
+
+=====================  =========  ===================  ======================
+Unit                   Registers  To a spare flop, um  To a full cluster, um
+=====================  =========  ===================  ======================
+act_ingress            1,156      16.05                15.91
+fwd_engine             3,943      21.63                22.30
+mode_buffer            42         17.47                14.54
+weight_stage           296        19.53                15.58
+mix_ctrl               173        16.61                15.68
+mix_lane 0 to 7        2,880      19.95                21.99
+mixed_buffer           6          14.00                13.85
+inv_engine             4,375      21.17                21.21
+out_egress             2,731      19.11                18.41
+apb_regs, tile_ctrl    160        18.66                19.63
+top                    2          11.48                12.85
+=====================  =========  ===================  ======================
+
+It fails on the release 1.2 layout (``FAIL layout: no spare cell``) and on a
+copy without cluster ``spare_x16_y10``, whose loss leaves the worst reach::
+
+    FAIL reach: 451 registers farther than 25.61 um from a spare flip-flop, worst 40.98 um at
+      u_inv_engine.u_row_fetch.entry\[4\]\[29\]$_DFF_P_ (inv_engine)
+
+The report was first run with the pitch list of the first layout and failed
+on P = 32.4 um (``FAIL pitch``), so ``make signoff`` failed on that line
+alone. It passed once the report took the plan's fifth pitch.

@@ -26,4 +26,6 @@ Run    Commit   Stage       WNS    TNS    Hold    Overflow  DRC    Area    Recor
 015    9089207  ECO 1.2     +13.9  0      +7.9    --        0      38,702  :doc:`015_release_1_2_eco` (pass)
 016    9089207  release     +13.9  0      +7.9    --        0      38,702  :doc:`016_release_1_2` (pass)
 017    b78ff91  spares 1.3  +13.7  0      +7.9    --        0      38,829  :doc:`017_release_1_3_spares` (pass)
+018    85ebd4d  trial       +13.7  0      +7.9    --        0      38,829  :doc:`018_trial_metal_only` (pass)
+019    85ebd4d  release     +13.7  0      +7.9    --        0      38,829  :doc:`019_release_1_3` (pass)
 =====  =======  ==========  =====  =====  ======  ========  =====  ======  ==============================
