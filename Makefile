@@ -334,3 +334,14 @@ include tools/metal_eco.mk
 include tests/unit/unit.mk
 include tests/tests.mk
 include scripts/checks.mk
+
+# RELEASE 1.3 LAYOUT
+# The 1.60 GHz grade must drop into the place of the release 1.3 layout, whose DEF must be the one
+# that release 1.3 signed off (run 017).
+.PHONY: check-release-1.3-layout
+check-release-1.3-layout: $(ECO13_BUILD)/final/fno_tile.def
+	md5sum -c eco/release_1.3_final_def.md5
+
+# SPEED GRADE
+# The 1.60 GHz grade, release 2.0, is a layout of its own from synthesis, of the RTL in grade/rtl.
+include grade/gap.mk
