@@ -17,9 +17,9 @@ module fft_core #(
 );
 
   // Cycles from input sample p to output position p: the input register, 31 cycles of delay line, the output
-  // register of each of the five stages and the three multiply stages of stages 0 to 2.
+  // register of each of the five stages and the four multiply stages of stages 0 to 2.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 1 + 31 + 5 + 3 * 3;
+  localparam int LATENCY = 1 + 31 + 5 + 3 * 4;
   /* verilator lint_on UNUSEDPARAM */
 
   logic               stage_valid [6];
