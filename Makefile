@@ -139,11 +139,19 @@ SIGNOFF_LOGS = $(SIGNED)/signoff_logs
 # test-eco-patch holds release 1.1's committed netlist patch to a new generation. The scan flush
 # runs with both clocks and with apb_pclk held low, and the skewed shift timing with apb_pclk 60 ps
 # ahead of clk and 30 ps behind it.
-OWN_CHECKS = check-release-layout check-release-1.1-layout check-release-1.2-layout test-eco-patch check-floorplan \
+OWN_CHECKS = check-release-layout check-release-1.1-layout check-release-1.2-layout check-release-1.3-layout test-eco-patch check-floorplan \
   loop-report clock-report slvt-share scan-flush scan-flush-held skew-timing xcheck spare-report \
   check-spare-except handoff
 
-signoff: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO12_BUILD)/design.json $(ECO12_BUILD)/synth/fno_tile.v
+# make signoff signs off release 1.3 and then the 1.60 GHz grade, release 2.0 (grade/release.mk).
+.PHONY: signoff-release-1.3
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-release-1.3 || failed=1; \
+	$(MAKE) --no-print-directory signoff-grade || failed=1; \
+	test $$failed -eq 0
+
+signoff-release-1.3: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO12_BUILD)/design.json $(ECO12_BUILD)/synth/fno_tile.v
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
@@ -345,3 +353,9 @@ check-release-1.3-layout: $(ECO13_BUILD)/final/fno_tile.def
 # SPEED GRADE
 # The 1.60 GHz grade, release 2.0, is a layout of its own from synthesis, of the RTL in grade/rtl.
 include grade/gap.mk
+include grade/grade.mk
+include grade/rtl.mk
+include grade/verify.mk
+include tools/grade_eqcheck.mk
+include grade/checks.mk
+include grade/release.mk

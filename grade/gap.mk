@@ -8,7 +8,7 @@ GAP_PARASITICS ?= build/signoff/fno_tile/parasitics
 GAP = build/gap_list
 GAP_RUNS = func-slow func-fast shift-slow shift-fast
 
-.PHONY: gap-list test-gap-list $(GAP_RUNS:%=gap-list-%)
+.PHONY: gap-list test-gap-list gap-loop-report $(GAP_RUNS:%=gap-list-%) gap-loop-report-slow gap-loop-report-fast
 
 gap-list: $(GAP_RUNS:%=gap-list-%)
 	python3 scripts/gap_classes.py $(GAP_RUNS:%=$(GAP)/gap_%.tsv) | tee $(GAP)/gap_classes.txt
@@ -20,6 +20,17 @@ $(GAP_RUNS:%=gap-list-%): gap-list-%: $(GAP_LAYOUT)
 	  SDC=$(GRADE_CONSTRAINTS)/fno_tile_$(word 1,$(subst -, ,$*)).sdc REPORT=$(GAP)/gap_$*.tsv \
 	  openroad -no_init -exit scripts/gap_list.tcl > $(GAP)/gap_$*.log 2>&1; \
 	  $(call verdict,^gap list:,$(GAP)/gap_$*.log)
+
+# The loop report of the same layout at 625 ps. It is expected to fail there, so only a report that
+# gives no verdict fails the target.
+gap-loop-report: gap-loop-report-slow gap-loop-report-fast
+
+gap-loop-report-slow gap-loop-report-fast: gap-loop-report-%: $(GAP_LAYOUT)
+	@mkdir -p $(GAP)
+	-NETLIST=$(GAP_LAYOUT) CORNER=$* SPEF=$(GAP_PARASITICS)/$(if $(filter slow,$*),SS,FF).spef \
+	  SDC=$(GRADE_CONSTRAINTS)/fno_tile_func.sdc REPORT=$(GAP)/loop_$*.rpt \
+	  openroad -no_init -exit scripts/loop_report.tcl > $(GAP)/loop_$*.log 2>&1
+	grep -h "^loop report: \(PASS\|FAIL\)" $(GAP)/loop_$*.log
 
 # Without the sign-off's parasitics the list must not be timed, and the grouping must refuse a file
 # that is no gap list.

@@ -74,7 +74,7 @@ def path_class(start, end, start_clock, end_clock):
     return "datapath"
 
 
-groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+groups = collections.defaultdict(lambda: [0, None, 0.0])
 checks = set()
 for file in files:
     with open(file) as handle:
@@ -91,10 +91,10 @@ for file in files:
                path_class(start, end, start_clock, end_clock))
         group = groups[key]
         group[0] += 1
-        group[1] = min(group[1], float(slack))
+        group[1] = float(slack) if group[1] is None else min(group[1], float(slack))
         group[2] += float(slack)
 
-print("gap_classes: {} lists, {} failing endpoints in {} groups".format(
+print("gap_classes: {} lists, {} endpoints in {} groups".format(
     len(files), sum(group[0] for group in groups.values()), len(groups)))
 header = ("Check", "Mode", "Unit", "Class", "Endpoints", "Worst, ps", "Total, ps")
 table = [(check, mode, unit_name, name, str(group[0]), "{:.1f}".format(group[1]), "{:.1f}".format(group[2]))

@@ -17,10 +17,15 @@ if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
 }
 source scripts/timed_design.tcl
 
-# Each failing endpoint once, with its worst path. A group of paths per clock pair is searched as
-# far as there are endpoints.
+# Each failing endpoint once, with its worst path. A group of paths per clock pair is searched as far
+# as there are endpoints. MARGIN (ps) lists the endpoints within that much of failing as well, to see
+# what a layout closed only narrowly.
+set margin 0.0
+if {[info exists ::env(MARGIN)]} {
+  set margin $::env(MARGIN)
+}
 set endpoints [llength [all_registers -data_pins]]
-set paths [find_timing_paths -path_delay $path_delay -slack_max 0.0 -sort_by_slack \
+set paths [find_timing_paths -path_delay $path_delay -slack_max $margin -sort_by_slack \
   -group_path_count [expr {$endpoints + 2000}] -endpoint_path_count 1 -unique_paths_to_endpoint]
 
 proc point_name {pin} {
@@ -40,9 +45,10 @@ puts $out "check\tmode\tcorner\tslack_ps\tstartpoint\tendpoint\tstart_clock\tend
 set count 0
 set total 0.0
 set worst 0.0
+set first 1
 foreach path $paths {
   set slack [get_property $path slack]
-  if {$slack >= 0} {
+  if {$slack >= $margin} {
     continue
   }
   set start [get_property $path startpoint]
@@ -52,8 +58,9 @@ foreach path $paths {
     [clock_name [get_property $path endpoint_clock]]]
   incr count
   set total [expr {$total + $slack}]
-  set worst [expr {min($worst, $slack)}]
+  set worst [expr {$first ? $slack : min($worst, $slack)}]
+  set first 0
 }
 close $out
-puts [format "gap list: %s %s %s, %d failing endpoints, worst %.1f ps, total %.1f ps, in %s" \
-  $check $mode $corner $count $worst $total $report_file]
+puts [format "gap list: %s %s %s, %d endpoints under %.1f ps, worst %.1f ps, total %.1f ps, in %s" \
+  $check $mode $corner $count $margin $worst $total $report_file]

@@ -25,18 +25,34 @@ signoff-early: $(ECO12_BUILD)/route/fno_tile.def
 
 # Router markers and negative slack on the routed layout fail unless signoff/pending lists them.
 signoff-layout: $(SIGNED)/final/fno_tile.def $(SIGNED)/final/fno_tile.gds
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
+
+# The same groups on the 1.60 GHz grade.
+.PHONY: signoff-grade-layout
+signoff-grade-layout: $(GRADE_BUILD)/final/fno_tile.def $(GRADE_BUILD)/final/fno_tile.gds
+	$(SIGNOFF_LOCK) signoff run $(GRADE_SIGNOFF_CONFIG) --only routing,slack --out build/signoff/grade_layout
 
 # CONTINUOUS INTEGRATION
-# The release 1.0 flow runs to its final layout, the ECO of release 1.1 on it, that of release 1.2
-# on the result, and the spare stages of release 1.3 on that. The sign-off groups, the bench's own
-# builds and the checks of the views judge the signed release. Each release's new tests must fail on
-# the release before it, and the trial change's bench run and metal-only stage on release 1.2.
+# The releases and the 1.60 GHz grade are built side by side, after the patched copies that both
+# read. On the release side, the release 1.0 flow runs to its final layout, the ECO of release 1.1
+# on it, that of release 1.2 on the result, and the spare stages of release 1.3 on that. The
+# sign-off groups, the bench's own builds and the checks of the views judge the signed release. Each
+# release's new tests must fail on the release before it, and the trial change's bench run and
+# metal-only stage on release 1.2. The grade is laid out from synthesis through detailed routing,
+# with its own checks and tests. The sign-off runs of the two sides take turns on a lock, because
+# each needs much of the machine's memory.
+SIGNOFF_LOCK = flock build/.signoff.lock
+
+.PHONY: ci-releases ci-grade
 ci:
 	$(MAKE) test-model
 	$(MAKE) eco-source
 	$(MAKE) eco12-source
+	$(MAKE) grade-design
 	$(MAKE) test-cases
+	$(MAKE) -j2 ci-releases ci-grade
+
+ci-releases:
 	$(MAKE) -j8 unit
 	$(MAKE) signoff-function
 	$(MAKE) eco-bench-release
@@ -58,6 +74,8 @@ ci:
 	$(MAKE) trial-spare-check
 	$(MAKE) test-metal-eco-release
 	$(MAKE) eco13-layout
+	$(MAKE) check-release-1.3-layout
+	$(MAKE) test-gap-list
 	$(MAKE) check-spare-except
 	$(MAKE) test-spare-except
 	$(MAKE) test-spare-report
@@ -73,6 +91,26 @@ ci:
 	$(MAKE) equivalence-eco12
 	$(MAKE) equivalence-eco13
 	$(MAKE) signoff-layout
+	$(MAKE) gap-list GAP_PARASITICS=build/signoff/layout/parasitics
+
+ci-grade:
+	$(MAKE) check-grade-rtl-diff
+	$(MAKE) test-grade-rtl-diff
+	$(MAKE) grade-signoff-function
+	$(MAKE) -j4 grade-unit
+	$(MAKE) grade-test-unit-fft
+	$(MAKE) -j3 grade-lanes grade-premises
+	$(MAKE) grade-test-premise-chain
+	$(MAKE) grade-test-premise-proof
+	$(MAKE) grade
+	$(MAKE) grade-checks
+	$(MAKE) test-grade-tracer
+	$(MAKE) test-grade-loop-report
+	$(MAKE) test-grade-chain-balance
+	$(MAKE) equivalence-grade
+	$(MAKE) grade-handoff
+	$(MAKE) test-grade-views
+	$(MAKE) signoff-grade-layout
 
 # LANE COUNTS
 # The sign-off reads the RTL at its default of 8 lanes, so the runs at 4 and 2 lanes build the same
