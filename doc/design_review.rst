@@ -578,3 +578,134 @@ change named before the work.
      - The head test follows any buffers back to the port.
      - floorplan check on the trial layout
      - passes (run 018)
+
+1.60 GHz grade
+--------------
+
+The grade (RTL change, constraints, flow and checks) was reviewed as built,
+from the requirements, the plan and the scripts. Rows DR-45 to DR-49 are the
+cases that the plan of the grade named before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-45
+     - Each path class judged alone can be closed with SLVT, and together
+       they break the 25% cap, which shows only after routing (the 1.40 GHz
+       repair reached 26.5%).
+     - high
+     - Every setup repair of the grade may take SLVT only under a 23%
+       ceiling and gives it back above it, and the layout's reach is judged
+       at that ceiling. The release 1.2 RTL needed 34.6 to 39.7% and still
+       missed by 17.3 ps on global routes, so the FFT multiplies, which hold
+       most of it, went to the RTL.
+     - SLVT share in every stage's figures (run 021); ``slvt-share`` and the
+       sign-off on the grade
+     - passes: 22.21% at sign-off (run 022)
+   * - DR-46
+     - In shift mode the APB registers run far ahead of the ``clk``
+       registers (165 ps at FF without root delay in release 1.0), so the
+       paths between them miss hold by over 100 ps, and data-path delay
+       cells would bring back the retired window's buffers.
+     - high
+     - The select's ``clk`` input is tapped from the register tree, so the
+       APB tree is balanced to the ``clk`` registers with a set lead of
+       18 ps and no delay cell in front of it.
+     - shift hold at FF in the sign-off; the clock report's APB lead; the
+       count of the shift pass's hold buffers
+     - passes: lead 11.6 ps at FF, 10 hold buffers against release 1.3's
+       630 delay buffers (run 021), hold +7.0 ps at FF (run 022)
+   * - DR-47
+     - A gap list timed with release 1.2's constraints and only the period
+       changed keeps the 714 ps crossing, scan-input and reset bounds, so
+       it under-reports the crossings by 89 to 178 ps.
+     - medium
+     - Every bound that follows the period is set again in
+       ``constraints/release_2.0``, and the gap list is timed with them.
+     - ``make gap-list`` (run 020)
+     - passes: no crossing fails at 625 ps on release 1.3
+   * - DR-48
+     - Mending ``flow/scan.tcl`` changes a file that releases 1.0 and 1.1
+       read, so their stages run again and their MD5s are at risk, and
+       release 1.3 has no MD5 check at all.
+     - high
+     - The grade's tracer stands in ``grade/flow/scan.tcl``, and
+       ``flow/scan.tcl`` is unchanged. Release 1.3's final DEF has an MD5
+       check beside those of 1.0 to 1.2.
+     - ``make test-grade-tracer``; the four MD5 checks in CI and in
+       ``make signoff``
+     - passes: the old tracer reads the 107 APB flip-flops as ``clk``, the
+       grade's as ``apb_pclk``; four MD5s (run 023)
+   * - DR-49
+     - The one surviving mutant has no input that reaches its difference,
+       so no test can kill it. Its cover is the premise proof, whose
+       invariants count the items in each pipeline that the grade's stages
+       change.
+     - high
+     - The premise proof is adapted to the grade's pipeline (the inverse
+       core's valid and first chain of 51 registers) and run on the grade's
+       RTL.
+     - ``make grade-premise-proof``; ``make grade-test-premise-chain`` sees
+       release 1.2's invariants fail on the grade's core
+     - passes (run 022)
+   * - DR-50
+     - The plan allows the FFT core 26 added stages, but the workload's
+       ``plane_cycles`` spans a batch boundary where the inverse engine
+       waits for the next mixed bank. With registers added behind the core
+       it reads 768 up to a latency of 49 cycles and 769 at 50, in release
+       1.2 and in the grade alike.
+     - high
+     - The grade adds three stages, up to 49. No further stage may go into
+       the core or onto the inverse engine's SRAM side without a new
+       schedule.
+     - bench run ``workload`` (``FIGURE plane_cycles``)
+     - passes (768), with no cycle to spare
+   * - DR-51
+     - The scan inputs' bound into ``apb_pclk`` flip-flops counts from the
+       reference register's clock arrival (about 400 ps at SS), so 250 + 625
+       ps leaves about 220 ps for the path. The shift pass's hold buffers at
+       a chain head took 263 ps and failed it by 59.5 ps (run 021, run 1).
+     - medium
+     - The balanced APB tree needs fewer hold buffers at the chain heads.
+     - sign-off ``setup/func/SS``
+     - passes (run 022)
+   * - DR-52
+     - ``res_tvalid`` into the residual's ready register failed the
+       sign-off by 32.2 ps on run 1, though the flow read it as met.
+     - medium
+     - Setup is repaired to a 10 ps margin on the placed tree and on global
+       routes.
+     - sign-off ``setup/func/SS``
+     - passes (run 022)
+   * - DR-53
+     - The grade's netlist, about 1,100 registers larger, fills the fixed
+       release 1.3 outline to 64.8% at the floorplan, so the floorplan
+       check's 63% target fails although nothing is wrong with the layout.
+     - low
+     - The grade's floorplan check holds it to 65% +-1%, set in
+       ``grade/checks.mk``.
+     - ``make grade-check-floorplan``
+     - passes (run 022)
+   * - DR-54
+     - At the release 1.3 pitch of 32.4 um the grade gives 1,009 spares, over
+       release 1.3's rule of 800 to 1,000.
+     - low
+     - The pitch is kept, so the reach bound stays 25.6 um.
+     - ``make grade-spare-report``
+     - passes (run 022)
+   * - DR-55
+     - The select's ``clk`` input is moved from the ``clk`` pin to a net of
+       the register tree, so the layout's netlist differs from the
+       synthesized one there.
+     - low
+     - A tree net carries ``clk`` through buffers only, so the function is
+       the same.
+     - sign-off ``equiv`` and ``rtl``; gate-level ``test_clock`` run
+     - passes (run 022)

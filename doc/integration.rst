@@ -219,6 +219,34 @@ Release 1.3 adds spare cells and changes nothing at the block's edge:
 - The hand-off folder, ``build/fno_tile_eco13/handoff/``, holds the spare
   list, and its manifest names release 1.3 and lists every spare.
 
+Release 2.0, 1.60 GHz
+---------------------
+
+Release 2.0 is the 1.60 GHz grade, a new layout that takes the place of
+release 1.3 in the tile array:
+
+- Ports, pin shapes, pin order and outline are release 1.3's, which the
+  sign-off's ``frozen`` check holds (run 022). The macros stand in the same
+  places, and the supply straps and their feed points are the same.
+- ``clk`` runs at 625 ps in ``func``. The streams and ``busy`` keep 286 ps
+  outside, the APB ports 2.5 ns, and the other ports 40% of the period,
+  250 ps. The crossings are bounded to 625 ps, the scan inputs into the APB
+  flip-flops to 250 + 625 ps and ``rst_n`` to 250 + 2 x 625 ps
+  (``constraints/release_2.0``). The shift mode is release 1.2's.
+- The register clock arrives 348.4 ps after the pin at SS and 211.5 ps at
+  FF, with 36.8 and 26.2 ps of skew. In shift mode the APB registers take
+  ``clk`` from a net of the register tree through the select, 11.6 ps ahead
+  of the ``clk`` registers at FF.
+- Its macro power is the specification's scaled to the access rate, 4.0 mW
+  a 256x256 macro and 1.372 mW a smaller one. Power is 163.5 mW at TT on the
+  workload and the drop 2.03% on VDD and 2.67% on VSS (estimates, run 022).
+- The scan chains hold 1,052 or 1,053 flip-flops each, against 982 to
+  1,020 in release 1.3, so a tester's pattern set for release 1.3 does not
+  fit.
+- ``make grade-handoff`` writes its views, loop report and spare list into
+  ``build/fno_tile_1g6/handoff/``, with a manifest naming release 2.0 and
+  1.60 GHz.
+
 Not checked
 -----------
 

@@ -678,3 +678,386 @@ A later fix is made from the spares by ``flow/metal_eco.tcl``:
 
 The stage adds, removes, resizes and moves no cell, and checks that at the
 end. Its first use is a trial on a copy (see Verification).
+
+Speed grade at 1.60 GHz
+-----------------------
+
+The 1.60 GHz grade, level ``fno_tile_1g6``, is release 2.0. It runs ``clk``
+at 625 ps and drops into the tile array in the place of release 1.3: the
+same outline, the same 584 pins in the same places and order, the same 16
+SRAM macros, and the function, register map, streams and throughput of
+release 1.2 (``plane_cycles`` 768 at 8 lanes). It is a layout of its own
+from synthesis. Releases 1.0 to 1.3 stay buildable, and each rebuilds at its
+final DEF MD5.
+
+The grade's sources are kept apart from those of the releases before it:
+
+=======================================  ===============================================
+Path                                     Contents
+=======================================  ===============================================
+``grade/rtl/``                           the grade's whole RTL
+``grade/rtl.diff``                       its change against the release 1.2 RTL, as one
+                                         diff (``make grade-rtl-diff`` writes it, and
+                                         ``make check-grade-rtl-diff`` compares)
+``constraints/release_2.0/``             the grade's constraints
+``grade/flow/``                          the grade's stage scripts
+``grade/*.mk``, ``tools/grade*.mk``      its make rules
+``signoff/fno_tile_1g6.toml``            its sign-off configuration
+``build/fno_tile_1g6``                   its build folder
+=======================================  ===============================================
+
+``grade/rtl`` started as a copy of the release 1.2 RTL, which make otherwise
+builds only as a patched copy in ``build/fno_tile_eco12/src``. The release
+builds never read ``grade/``, so they read exactly the files that they read
+before.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/release_2.0`` is release 1.2's set with the 625 ps period.
+Every bound that follows the period is set again:
+
+================================  ===================  ===================
+Bound                             Release 1.2          Grade
+================================  ===================  ===================
+clock crossings, both ways        714                  625
+scan inputs into ``apb_pclk``     286 + 714            250 + 625
+flip-flops
+``rst_n``                         286 + 2 x 714        250 + 2 x 625
+reset, test and scan ports        286 (40%)            250 (40%)
+================================  ===================  ===================
+
+The streams and ``busy`` keep 286 ps, the APB ports 2.5 ns and
+``apb_presetn`` its APB-period bound. The shift constraints do not depend on
+the core period and are release 1.2's.
+
+Gap list of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any change, the release 1.3 layout was timed with the grade's
+constraints and the parasitics of its sign-off, in both modes at SS and FF
+(``make gap-list``, run 020 in ``runs/``). Hold at FF and the shift mode
+pass. Functional setup fails at 2,020 endpoints, worst -75.3 ps. The table
+groups them by the unit of the endpoint and the class of the path
+(``scripts/gap_classes.py``). The last two columns give the worst slack of
+the same class on the grade's signed layout and what closes it.
+
+===============================  ==========================  =========  =========  =========  =========  =========
+Unit                             Class                       Endpoints  Worst, ps  Total, ps  Grade, ps  Closed by
+===============================  ==========================  =========  =========  =========  =========  =========
+``u_weight_stage``               SRAM write                  155        -75.3      -3,373.2   +46.3      layout
+lanes                            loop: broadcast             353        -73.3      -11,511.2  +23.8      layout
+``u_inv_engine.u_fft``           FFT multiply                280        -69.2      -11,773.1  +21.2      RTL
+``u_fwd_engine.u_fft``           FFT multiply                282        -68.8      -11,999.3  +21.3      RTL
+lanes                            lane multiply               137        -65.9      -2,726.2   +22.0      layout
+``u_fwd_engine.u_row_split``     datapath                    29         -64.2      -1,480.2   +40.6      layout
+lanes                            loop: valid and first       49         -62.8      -842.5     over +120  layout
+``u_mode_buffer``                SRAM read select            31         -62.0      -1,095.7   +66.1      layout
+``u_out_egress``                 datapath                    22         -56.7      -742.8     +34.5      layout
+``u_fwd_engine.u_fft``           FFT adders and delay lines  264        -53.9      -3,152.2   +25.4      layout
+``u_out_egress``                 stream port                 61         -51.7      -1,496.1   +26.7      layout
+``u_weight_stage``               stream port                 23         -50.2      -322.6     +6.7       layout
+``u_mixed_buffer``               SRAM write                  5          -49.5      -163.7     +73.3      layout
+``u_inv_engine.u_fft``           FFT adders and delay lines  277        -45.0      -3,412.2   +32.7      layout
+``u_out_egress``                 control fan-out             2          -43.1      -54.2      +69.8      layout
+``u_inv_engine``                 control fan-out             8          -40.8      -196.2     +45.4      layout
+``u_act_ingress``                datapath                    1          -25.2      -25.2      +58.2      layout
+``u_inv_engine.u_column_fetch``  SRAM read select            5          -25.0      -60.4      +76.6      layout
+``u_mix_ctrl``                   control fan-out             8          -20.9      -140.1     +97.4      layout
+``u_mode_buffer``                SRAM write                  6          -17.8      -57.0      +66.9      layout
+``u_tile_ctrl``                  control fan-out             10         -15.8      -110.8     over +120  layout
+``u_fwd_engine.u_scheduler``     control fan-out             11         -12.7      -86.6      over +120  layout
+``u_act_ingress``                control fan-out             1          -4.6       -4.6       +80.7      layout
+===============================  ==========================  =========  =========  =========  =========  =========
+
+The crossings, whose bounds follow the period, pass. The add loop keeps
+7.5 ps on the release 1.3 layout, and the clock-gate enables and the stall
+more than 140 ps.
+
+Release 1.3 was synthesized and repaired for 714 ps, so the gap list shows
+what each class lacked there, not what a layout built for 625 ps can reach.
+We judged the layout's reach by laying out the release 1.2 RTL with the
+grade's flow (run 021): its placement repair took SLVT to 34.6% before the
+share was pulled back to the flow's ceiling of 23%, the clock tree stage's
+to 39.7%, and the repair on global routes to 36.7%, after which 17.3 ps of
+setup was still missing at the ceiling. Each class can be closed with SLVT,
+but together they need far more than the cap allows.
+
+- **FFT multiplies** (562 endpoints, -69.2 ps) go to the RTL. The product
+  stage of the twiddle multiply holds an 18 x 16 product after its
+  flip-flop, about 570 ps of logic, so it can meet 625 ps only with SLVT
+  across the six multiplies of both engines. One more register stage
+  (below) takes that class off the SLVT budget: with it, the placement
+  repair stays at 18.3% SLVT and the repair on global routes at 22.3%, and
+  the layout closes.
+- **Every other class** is closed by the layout. Synthesis for 625 ps builds
+  faster adders and selects than the release 1.3 netlist, which was built
+  for 714 ps, and placement puts the broadcast register's loads, the weight
+  write data and the stream registers closer together. The broadcast, the
+  valid and first bits and the lane multiplies keep 21 ps or more on the
+  grade's layout without copies or extra stages.
+
+Copies of the broadcast, valid and first registers, a stage behind the
+broadcast, a register stage at the weight macros and changes to the output
+stage were written and passed the bench, but no placed run called for them,
+so the grade does not take them.
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The grade changes one unit, ``fft_twiddle_mult``, used in the three
+multiplying stages of both engines. Each 18 x 16 product is split by the
+twiddle's signed upper byte and unsigned lower byte into two 18 x 8
+products of about half the depth, and a partial-sum stage adds the halves'
+differences or sums, with the rounding half in the lower one. The rounded
+result equals release 1.2's, one cycle later.
+
+======  ==========================================  ==========================================
+Stage   Registers                                   Work
+======  ==========================================  ==========================================
+1       ``product_{rr,ii,ri,ir}_{high,low}``        eight 18 x 8 products, 26 bits
+2       ``partial_{re,im}_{high,low}``              upper and lower differences or sums, the
+                                                    rounding half added to the lower one
+3       ``rounded_{re,im}``, ``tie_{re,im}``        upper part times 256 plus lower part, bits
+                                                    33 to 14, and the tie flag of bits 13 to 0
+4       ``out_{re,im}``                             ties to even, saturation to 18 bits
+======  ==========================================  ==========================================
+
+===========================================  =========  ==========
+Path                                         Gap list   Grade
+===========================================  =========  ==========
+twiddle or butterfly to product, forward     -68.8      +21.3
+twiddle or butterfly to product, inverse     -69.2      +21.2
+===========================================  =========  ==========
+
+The core's latency goes from 46 to 49 cycles, and it adds 18 stages to its
+delay line where the plan allows 26.
+
+==============================  ===========  =====
+Core stage                      Release 1.2  Grade
+==============================  ===========  =====
+input register                  1            1
+output register of stages 0-4   5            5
+twiddle multiply, stage 0       3            4
+twiddle multiply, stage 1       3            4
+twiddle multiply, stage 2       3            4
+added stages                    15           18
+latency (31 + added)            46           49
+==============================  ===========  =====
+
+Schedule margin
+^^^^^^^^^^^^^^^
+
+L is the core's latency from a sample at its input register to the same
+position at its output. Slots start at least 32 cycles apart. Each bound
+counts the cycles from a slot's start at cycle T, and each added stage takes
+one of them.
+
+- Forward tags: the forward engine keeps two tag entries. A slot's tag is
+  written at its go (T+1) and read with its first output at T+5+L. The slot
+  two later writes the same entry at T+65 at the earliest, so L <= 60.
+- Forward, R R C: the first column slot of plane p comes four slots after
+  the last row slot of plane p, at T+128. The row's last bins reach the
+  row-bin bank at T+42+L, and the scheduler sees the plane written at
+  T+43+L, so L <= 85.
+- Inverse, C R R: the first row slot of plane o comes four slots after its
+  last column slot, at T+128. The column's last output reaches the corner
+  turn at T+36+L, and the row fetch is ready at T+56+L, so L <= 72.
+- Output stage, three row pairs: a row pair is released with its eighth
+  beat, at S+47+L for a row slot at S, and the slot that needs it again
+  comes at least four slots later, so L <= 81.
+
+The tightest of these bounds is the forward tag store, L <= 60. The plan's
+limit of 26 added stages (L = 57) keeps three cycles inside it, and the
+grade's 49 keeps 11.
+
+These bounds count single slots. The workload's ``plane_cycles`` also spans
+a batch boundary, where the inverse engine waits for the next mixed bank.
+With registers added behind the core in a scratch copy, the workload run
+read 768 up to L = 49 and 769 at L = 50, in release 1.2 and in the grade
+alike, and at L = 61 it lost beats, as the tag bound says. The grade's
+three stages therefore take the last cycles of that margin, and no further
+stage may go into the core or onto the inverse engine's SRAM side without a
+new schedule (DR-50). ``FIGURE plane_cycles`` reads 768.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade is laid out from its own synthesis in ``build/fno_tile_1g6``
+(``make grade``). Its stage scripts in ``grade/flow`` read the 1.40 GHz
+flow's settings, libraries, timing procedures, floorplan, scan stitch and
+final stage, and change only what the grade needs.
+
+===========  ==================================  ==============================================
+Stage        Script                              Work
+===========  ==================================  ==============================================
+synth        the grade's synthesis script        the grade's RTL at 625 ps
+floorplan    ``flow/floorplan.tcl``              outline, strips, pins, macros and power grid
+                                                 of the 1.40 GHz tile, unchanged
+place        ``grade/flow/place.tcl``            scan flip-flops, global placement, chains,
+                                                 port buffers, repair
+spare        ``grade/flow/spare_stage.tcl``      the release 1.3 spare plan
+                                                 (``grade/flow/spares.tcl``)
+cts          ``grade/flow/cts.tcl``              register, APB and SRAM trees, the SRAM lead,
+                                                 the APB tap, repair
+route        ``grade/flow/route.tcl``            global route, repair, detailed route
+eco          ``grade/flow/eco.tcl``              functional pass, then shift pass for hold
+final        ``flow/finish.tcl``                 fill and the router's check
+===========  ==================================  ==============================================
+
+The outline, the strip edges, the 584 pins and their order come from the
+committed outline and pin table. No macro moved: on the routed grade the
+worst path into an SRAM has 46 ps of setup and the worst path out of one
+85 ps, while the logic's own worst paths lie within 25 ps of the period, so
+no SRAM path calls for a new place. The grade's netlist fills the outline
+to 64.8% at the floorplan, against the 63% that sized it for release 1.0,
+and the floorplan check holds the grade to 65% +-1%.
+
+Settings
+^^^^^^^^
+
+``grade/flow/settings.tcl`` reads the 1.40 GHz settings and changes these:
+
+=====================  =====================  ===================================================
+Setting                1.40 GHz               Grade
+=====================  =====================  ===================================================
+constraints            release 1.2's          ``constraints/release_2.0``
+SLVT in synthesis      the library's price    priced higher: 11% SLVT at synthesis against 24%
+``slvt_ceiling``       none                   23%: repairs take SLVT only under it, and give it
+                                              back above it
+``setup_margin``       0                      10 ps on the placed tree and on global routes
+hold repair            pads ends that meet    repairs only the ends under the margin
+                       the margin
+``sram_lead_fast``     55 ps                  55 ps, set again from the grade's paths
+``apb_lead_fast``      55 ps, in front of     18 ps in shift mode, from a tap of the ``clk``
+                       ``apb_pclk``           tree
+=====================  =====================  ===================================================
+
+- At the library's own price of SLVT, synthesis gave 24% SLVT cells, which
+  leaves no room under the 25% limit for the repairs of the layout. Priced
+  higher, the netlist has 11%.
+- A setup repair may pick SLVT cells only while the share is under 23%. When
+  a repair ends above it, the SLVT cells with the most setup slack go back
+  to LVT, and a cell whose paths fall under 10 ps takes SLVT again. The two
+  flavours share footprint and pins, so nothing moves. The share is printed
+  at every stage. The repair after the tree takes it to 31.0% before 7,108
+  cells go back, with setup still at +8.6 ps.
+- The first routed grades had 2 ps of setup, and the sign-off's extraction
+  read 3 ps under the flow's in release 1.0 (run 011), so setup is repaired
+  to 10 ps on the placed tree and on global routes.
+- The router's hold repair also pads ends that already meet the margin. On
+  the first routed grade the functional pass found 48 ends under 10 ps and
+  added 2,959 cells, so only the ends under the margin are repaired.
+
+Scan
+^^^^
+
+The swap and the stitch are those of the 1.40 GHz flow: 16 chains cut by
+location, the ``apb_pclk`` flip-flops at the head of their chain, a lockup
+latch where a chain passes on to ``clk`` flip-flops, and no synchronizer's
+first stage on a chain. The clock tracer is the grade's own
+(``grade/flow/scan.tcl``). The 1.40 GHz tracer in ``flow/scan.tcl``
+follows a gate's ``CLK`` or ``A`` input, which at the select leads to
+``u_test_clock`` and ``clk``, so it takes every APB flip-flop for a ``clk``
+flip-flop. The grade's tracer follows a gate by the one input that toggles
+in the functional mode, as the floorplan check's does, which at the select
+is ``apb_pclk``. A gate with no such input or with several stops the stage.
+``make test-grade-tracer`` runs both tracers on the grade's layout: the old
+one reads the 107 APB flip-flops as ``clk`` and the grade's as ``apb_pclk``,
+and two planted faults in the select fail it. ``flow/scan.tcl`` is
+unchanged.
+
+Clock tree
+^^^^^^^^^^
+
+The register tree, the SRAM branch and its lead are built as in the
+1.40 GHz flow, and the tree builder builds the APB tree behind
+``u_select`` in the same call.
+
+- **APB tree.** In shift mode the select passes ``clk`` to the APB
+  registers, behind a tree of about 110 sinks that takes 74 ps at FF with
+  the select, against some 210 ps for the ``clk`` registers. The select's
+  ``clk`` input is therefore tapped from the register tree, at the latest
+  net that arrives early enough for the select and the APB tree to bring
+  the APB registers the set lead ahead of the ``clk`` registers at FF.
+  Delay buffers in front of the select's input would make up the rest, and
+  none was needed. The two trees share the path up to the tap, and the
+  functional mode does not pass it.
+- **APB lead.** The lead evens out the shortest paths of the two
+  directions. The status bits from ``clk`` registers into the first stages
+  of the APB synchronizers want the APB clock early, and the start request
+  into the core's synchronizer wants it late. With the select fed from the
+  ``clk`` pin through ten delay buffers and a lead of 10 ps, the first
+  missed hold by 18 to 21 ps at FF and the second by 3 ps, and the shift
+  pass added 633 buffers (run 021). With the tap and a set lead of 18 ps,
+  the clock report reads 11.6 ps at FF, and the shift pass adds 10 hold
+  buffers for 19 ends, against the 630 delay buffers (324 + 298 + 8) of the
+  retired shift window of release 1.3. The grade has 5,322 hold buffers in
+  all, against 6,891 in release 1.3.
+- **SRAM lead.** The lead trades the read paths, which gain it, against the
+  write paths, which lose it. With 46 ps at FF (about 87 ps at SS), the worst
+  write (the weight stage's write data) had 51 ps of setup at SS and the
+  worst read (the mode buffer's read into the broadcast register) 76 ps,
+  while the logic's worst path had 2 ps. Neither side binds, so the lead is
+  set by the clock report's floor of 45 ps at FF, with the 1.40 GHz flow's
+  10 ps of routing margin: 55 ps, which came out at 55.4 ps at FF and
+  103.9 ps at SS on the routed layout.
+
+Spare cells
+^^^^^^^^^^^
+
+The grade carries the spare cells of release 1.3: the same cluster mix, tie
+cells and tie values, base grid, control overlay and reach fill-in, the same
+names and the same list ``spare/spares.csv``. ``grade/flow/spares.tcl``
+places them on the repaired placement, ahead of the clock tree. Every placed
+cell is locked while the legalizer puts the spares and ties into free sites
+around their cluster points, and the stage stops if a placed cell moved.
+The spares, the ties and the tie nets are then fixed and marked
+do-not-touch, so no later repair moves, resizes or buffers them, and the
+router routes the tie nets with every other net. The clock pins of the
+spare flip-flops and clock gates are tied low, so neither the tree nor a
+chain reaches them.
+
+The pitch stays 32.4 um, so the reach bound stays 25.6 um. The grade has
+about 1,100 more registers than release 1.3 and one more control cluster,
+so 32.4 um gives 52 clusters and 1,009 spares (1.1% of the placed cells),
+against release 1.3's rule of 800 to 1,000. We keep the pitch, and with it
+a bound that the release 1.3 checks already hold to.
+
+=====  ========  ====  =======  =======  ======
+P, um  Clusters  Base  Control  Fill-in  Spares
+=====  ========  ====  =======  =======  ======
+29.7   61        39    19       3        1,178
+32.4   52        26    21       5        1,009
+=====  ========  ====  =======  =======  ======
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/fno_tile_1g6.toml`` includes the grade's locked limits, and its
+``[frozen]`` table starts from the release 1.3 final DEF and keeps the
+ports, the pin shapes, the pin order and the outline, which is the drop-in
+check. The sign-off on the grade's layout with ``--record`` is run 022, and
+``make signoff`` runs it after release 1.3's, with the grade's own checks
+and its hand-off.
+
+=============================  ===============  ===============
+Figure                         Release 1.3      Grade
+=============================  ===============  ===============
+clk period                     714 ps           625 ps
+setup at SS                    +13.7 ps         +6.7 ps
+hold at FF                     +7.9 ps          +7.0 ps
+placed cells                   88,155           94,491
+SLVT share                     21.5%            22.21%
+power at TT, workload          140.5 mW         163.5 mW
+drop VDD / VSS                 1.78% / 2.29%    2.03% / 2.67%
+flip-flops                     15,762           16,854
+=============================  ===============  ===============
+
+Power and drop take the macro power of the grade's limits (4.0 mW a
+256x256 macro and 1.372 mW a smaller one, against 3.5 and 1.2), and are
+estimates. Of the 23.0 mW more, 13.9 mW are the macros' (100.1 to
+114.0 mW), 5.3 mW the sequential cells' (1,092 more flip-flops at the
+higher clock), 2.7 mW the combinational cells' and 1.1 mW the clock tree's.
+
+

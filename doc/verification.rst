@@ -472,3 +472,77 @@ Known weaknesses
 - The trial's proof against its RTL renames the used spare flip-flop to the
   register it holds in a copy of the netlist. Without the rename the proof
   ended undecided after 530 s.
+
+1.60 GHz grade
+--------------
+
+The grade keeps the locked release 1.2 bench and its 12 runs, which cannot
+change for it. Its RTL differs from release 1.2 only in the FFT twiddle
+multiply (``grade/rtl.diff``), so the release 1.2 checks run again on
+``grade/rtl``, each in a build folder of its own (``grade/verify.mk``).
+
+=================================  ===============================================================
+Check                              Grade
+=================================  ===============================================================
+sign-off ``bench``                 16 of 16 items, the 12 runs at 625 ps, ``plane_cycles`` 768
+sign-off ``coverage``              100% of lines, 99.8% of branches, as release 1.2
+sign-off ``mutants``               29 of 30, 20 of 20 in control logic; the survivor is release
+                                   1.2's (``mixed_buffer.sv`` line 21, ``run_start``)
+sign-off ``gatesim``               24 of 24, the 12 runs on each netlist
+``make grade-lanes``               4 and 2 lanes pass, bit-exact, 1,024 and 2,048 cycles a plane
+``make grade-premises``            12 of 12 runs, 181 run starts checked
+``make grade-unit``                the core bench at the grade's latency (4 seeds), the forward
+                                   and inverse path benches
+``make grade-test-unit-fft``       the release 1.2 core fails the grade's core bench on latency
+``make equivalence-grade``         synthesized and final netlists equal to ``grade/rtl``
+``make test-equivalence-grade``    a final netlist with one ``XOR2`` made ``XNOR2`` is not equal
+=================================  ===============================================================
+
+The sign-off's draw puts four mutants in the changed units
+(``fft_twiddle_mult`` and ``fft_core``), and the bench catches all four.
+A second draw (``make grade-signoff-mutants GRADE_MUTANT_SEED=2``) put two
+mutants there, and both were caught, but it caught only 24 of 30 over all
+and 16 of 20 in control logic, under the sign-off's bar of 26. The same draw
+on the release 1.2 RTL leaves the same ten survivors (numbers 3, 4, 5, 10,
+28, 31, 93, 100, 102 and 105 of that draw, all outside the changed units)
+and also catches 24 of 30. No better test was written for them, and they
+stay open.
+
+Premise proof of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivor's cover is the premise proof, so ``make grade-premise-proof``
+runs the release 1.2 tasks on ``grade/rtl``, with a harness in
+``tests/grade/premises/formal/`` that starts as a copy of the release 1.2
+harness (``tests/premises/formal/`` with ``eco/proof.patch`` applied). Two
+things change in it:
+
+- The ghost chain beside the inverse FFT core has 51 places instead of 48.
+  The partial-sum register of each of the three twiddle multiplies
+  (``partial_valid`` and ``partial_first``) takes a place, and every place
+  after it moves down. The chain invariants tie each place to the one
+  before and after it, so a chain that leaves out a register cannot pass.
+  ``make grade-test-premise-chain`` runs the induction with the release 1.2
+  invariants on the grade's RTL, and it fails in 41 s on ``chain_older``
+  and ``chain_tags``.
+- The harness reads the models of the select's NAND and inverter cells,
+  which the release 1.2 harness lacked, so it can elaborate the release 1.2
+  RTL. ``test_mode`` is still assumed low, so the select hands
+  ``apb_pclk`` to the APB registers.
+
+The other invariants count items between stages, not cycles, and stay as
+they are, and the tag queues take the longer core without a change.
+
+==============  ==================  ==================================  ========
+Task            Engine              Result on the grade                 Run time
+==============  ==================  ==================================  ========
+handshake       abc pdr             PASS                                12 s
+settings        abc pdr             PASS, 5 of 5                        110 s
+settings_reach  abc pdr             all 5 covers reached (44 to 84      33 s
+                                    steps, the ``launch`` case at 84)
+induction       smtbmc z3, depth 3  PASS, 66 helper invariants          10 min
+planted         abc pdr             FAIL as meant, at step 46           28 s
+==============  ==================  ==================================  ========
+
+The proof covers 8 lanes only, as on release 1.2. CI runs the planted task
+and the chain test; the whole proof runs outside it.

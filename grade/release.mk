@@ -59,3 +59,7 @@ test-grade-views: $(SIGNED)/views/fno_tile_func.sdc
 	mkdir -p $(GRADE_BUILD)/tests
 	! python3 scripts/grade_check_views.py $(SIGNED)/views > $(GRADE_BUILD)/tests/views_714.log 2>&1
 	grep -h "^FAIL sdc: func mode: clock clk should have period 625.0$$" $(GRADE_BUILD)/tests/views_714.log
+
+# The grade's picture for the README, drawn as the release picture is.
+.PHONY: grade-readme-picture
+grade-readme-picture: $(GRADE_BUILD)/final/fno_tile_units.png

@@ -86,6 +86,7 @@ ci-releases:
 	$(MAKE) test-clock-source
 	$(MAKE) signoff-early
 	$(MAKE) test-views
+	$(MAKE) test-grade-views
 	$(MAKE) equivalence
 	$(MAKE) equivalence-eco
 	$(MAKE) equivalence-eco12
@@ -109,7 +110,6 @@ ci-grade:
 	$(MAKE) test-grade-chain-balance
 	$(MAKE) equivalence-grade
 	$(MAKE) grade-handoff
-	$(MAKE) test-grade-views
 	$(MAKE) signoff-grade-layout
 
 # LANE COUNTS
