@@ -790,12 +790,12 @@ but together they need far more than the cap allows.
   (below) takes that class off the SLVT budget: with it, the placement
   repair stays at 18.3% SLVT and the repair on global routes at 22.3%, and
   the layout closes.
-- **Every other class** is closed by the layout. Synthesis for 625 ps builds
-  faster adders and selects than the release 1.3 netlist, which was built
-  for 714 ps, and placement puts the broadcast register's loads, the weight
-  write data and the stream registers closer together. The broadcast, the
-  valid and first bits and the lane multiplies keep 21 ps or more on the
-  grade's layout without copies or extra stages.
+- **Every other class** is closed by the layout. The release 1.3 netlist
+  was synthesized and repaired for 714 ps, and the grade's is synthesized,
+  placed and repaired for 625 ps. We did not trace which change of
+  structure or placement closed each class. On the grade's layout the
+  broadcast, the valid and first bits and the lane multiplies keep 21 ps
+  or more without copies or extra stages.
 
 Copies of the broadcast, valid and first registers, a stage behind the
 broadcast, a register stage at the weight macros and changes to the output

@@ -27,9 +27,11 @@ signoff-early: $(ECO12_BUILD)/route/fno_tile.def
 signoff-layout: $(SIGNED)/final/fno_tile.def $(SIGNED)/final/fno_tile.gds
 	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
 
-# The same groups on the 1.60 GHz grade.
+# The same groups on the 1.60 GHz grade, whose rules are read after this file, so its layout is
+# named in the recipe.
 .PHONY: signoff-grade-layout
-signoff-grade-layout: $(GRADE_BUILD)/final/fno_tile.def $(GRADE_BUILD)/final/fno_tile.gds
+signoff-grade-layout:
+	test -f $(GRADE_BUILD)/final/fno_tile.def && test -f $(GRADE_BUILD)/final/fno_tile.gds
 	$(SIGNOFF_LOCK) signoff run $(GRADE_SIGNOFF_CONFIG) --only routing,slack --out build/signoff/grade_layout
 
 # CONTINUOUS INTEGRATION
