@@ -33,4 +33,5 @@ Run    Commit   Stage       WNS    TNS     Hold    Overflow  DRC    Area    Reco
 020    5b5d244  gap list    -75.3  -54826  +7.9    --        0      38,829  :doc:`020_grade_gap_list` (1.3 at 625 ps)
 021    348a7d7  grade       +7.6   0       +10.1   0         0      39,827  :doc:`021_grade_layout` (flow figures)
 022    348a7d7  sign-off    +6.7   0       +7.0    0         0      39,827  :doc:`022_grade_signoff` (pass)
+023    717cf10  release     +6.7   0       +7.0    0         0      39,827  :doc:`023_release_2_0` (pass)
 =====  =======  ==========  =====  ======  ======  ========  =====  ======  ==============================
