@@ -506,7 +506,23 @@ and 16 of 20 in control logic, under the sign-off's bar of 26. The same draw
 on the release 1.2 RTL leaves the same ten survivors (numbers 3, 4, 5, 10,
 28, 31, 93, 100, 102 and 105 of that draw, all outside the changed units)
 and also catches 24 of 30. No better test was written for them, and they
-stay open.
+stay open:
+
+- ``run_start`` stuck at 0 in the reset term of ``u_fwd_engine.read_active``
+  (the kind that the premise covers in the mixed buffer);
+- a reset term stuck inactive in ``delay_first`` of the first FFT stage, in
+  ``u_out_egress.drain_beat`` and in ``u_tile_ctrl.start_acknowledge``, and a
+  constant bit of the delay line's write in ``delay_first``;
+- bit 20 of ``u_mix_ctrl.half_mask`` stuck at 0, which only a mix shift of
+  21 or more reaches;
+- ``scan_en`` stuck at 0 in a pair buffer's clock-gate test input, which only
+  shift mode reaches;
+- the ``issue_column`` condition of ``u_fwd_engine.u_scheduler.column_bin``
+  inverted;
+- bit 9 of the reset value of ``u_out_egress.beats_left``, and
+  ``beat_final`` stuck at 0 in its load.
+
+Which of them no input can reach was not analysed.
 
 Premise proof of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
