@@ -514,9 +514,10 @@ stay open:
   ``u_out_egress.drain_beat`` and in ``u_tile_ctrl.start_acknowledge``, and a
   constant bit of the delay line's write in ``delay_first``;
 - bit 20 of ``u_mix_ctrl.half_mask`` stuck at 0, which only a mix shift of
-  21 or more reaches;
-- ``scan_en`` stuck at 0 in a pair buffer's clock-gate test input, which only
-  shift mode reaches;
+  exactly 21 reaches;
+- ``scan_en`` stuck at 0 in a pair buffer's clock-gate test input
+  (``scan_en | test_mode``), which matters only with ``scan_en`` high and
+  ``test_mode`` low, a state that no mode of the tile uses;
 - the ``issue_column`` condition of ``u_fwd_engine.u_scheduler.column_bin``
   inverted;
 - bit 9 of the reset value of ``u_out_egress.beats_left``, and
