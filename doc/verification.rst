@@ -505,25 +505,169 @@ mutants there, and both were caught, but it caught only 24 of 30 over all
 and 16 of 20 in control logic, under the sign-off's bar of 26. The same draw
 on the release 1.2 RTL leaves the same ten survivors (numbers 3, 4, 5, 10,
 28, 31, 93, 100, 102 and 105 of that draw, all outside the changed units)
-and also catches 24 of 30. No better test was written for them, and they
-stay open:
+and also catches 24 of 30.
 
-- ``run_start`` stuck at 0 in the reset term of ``u_fwd_engine.read_active``
-  (the kind that the premise covers in the mixed buffer);
-- a reset term stuck inactive in ``delay_first`` of the first FFT stage, in
-  ``u_out_egress.drain_beat`` and in ``u_tile_ctrl.start_acknowledge``, and a
-  constant bit of the delay line's write in ``delay_first``;
-- bit 20 of ``u_mix_ctrl.half_mask`` stuck at 0, which only a mix shift of
-  exactly 21 reaches;
-- ``scan_en`` stuck at 0 in a pair buffer's clock-gate test input
-  (``scan_en | test_mode``), which matters only with ``scan_en`` high and
-  ``test_mode`` low, a state that no mode of the tile uses;
-- the ``issue_column`` condition of ``u_fwd_engine.u_scheduler.column_bin``
-  inverted;
-- bit 9 of the reset value of ``u_out_egress.beats_left``, and
-  ``beat_final`` stuck at 0 in its load.
+Survivors of the second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Which of them no input can reach was not analysed.
+The draw with seed 2 (``make grade-signoff-mutants GRADE_MUTANT_SEED=2``)
+left ten survivors. ``make grade-mutant-tests`` now covers each of them
+with a test that catches it or with a proof that its outputs equal the
+design's, and ``make grade-mutant-N`` runs survivor N alone. Each mutant is
+made in the build folder by ``grade/mutants/apply_mutant.tcl``, which copies
+``grade/rtl`` and replaces exact lines. It checks every line before it
+writes, and it stops when a line differs from what it expects. The design,
+the locked bench and the draw are unchanged.
+
+A test passes on ``grade/rtl`` on its exit code, with ``PASS`` as its last
+line and no fail word. On the mutant it must stop with the one failure that
+it looks for, and any other ending, a crash included, counts as not caught.
+``make grade-mutant-28 MUTANT_COPY_28=93`` runs the scan test on mutant 93,
+which it does not catch, and the target then fails with ``mutant 93 NOT
+caught``.
+
+What each mutant changes was read from the draw's report and its mutated
+netlist. Two of them reach further than the report's wording says. Mutant 5
+removes ``rst_n`` from the whole reset term of the pair ring (fill and
+drain selects, full flags, drain beat, reservations, ``pair_room`` and
+``plane_beat``), not only from ``drain_beat``. Mutant 28 removes
+``scan_en`` from the test input of all 201 clock gates, not only from one
+pair buffer.
+
+=========  ===========================================  ======================================  ===================================================
+Survivor   Change                                       Test or proof                           Seen
+=========  ===========================================  ======================================  ===================================================
+3          ``run_start`` dropped from the reset of      conditional proof, open                 equal only while no column read is active or
+           ``read_active`` and ``read_row``                                                     starting at a run start
+4          ``delay_first[6]`` of the forward FFT's      proof                                   ``proof 4: proved in 12 s``
+           stage 0 kept in reset
+5          the pair ring of ``u_out_egress`` kept in    ``out_egress_tb``, ``reset_drain``      ``idle out_tdata after the core reset is
+           a core reset                                                                         768080affa136ef7, expected beat 0 of pair buffer
+                                                                                                0, 7f80c5eeac7fb052``
+10         bit 20 of ``half_mask`` stuck at 0           ``mix_path_tb`` at mix shift 21         ``FAIL: 512 errors``
+28         ``scan_en`` dropped from the clock gates'    ``tile_ports_tb``, ``scan_gates``       ``out_tdata of the idle tile changed 0 times in 64
+           test input                                                                           cycles with scan_en high``
+31         ``delay_first[1]`` of the forward FFT's      proof                                   ``proof 31: proved in 11 s``
+           stage 0 reset to 1
+93         ``start_acknowledge`` loads only in reset    ``tile_ports_tb``, ``reset_start``      ``STATUS 00000004 in the core reset: BUSY fell or
+                                                                                                DROPPED rose before the core left reset``
+100        ``column_bin`` loads on every cycle but a    proof                                   ``proof 100: proved in 20 s``
+           column issue
+102        ``beats_left`` of ``u_out_egress`` resets    proof                                   ``proof 102: proved in 39 s``
+           to 512
+105        ``beat_final`` cleared while the beat        ``out_egress_tb``, ``final_stall``      ``FAIL: no result and no out_done for 5000 cycles,
+           register waits                                                                       4096 of 4096 beats taken``
+=========  ===========================================  ======================================  ===================================================
+
+Five of the ten are caught and four are proved equal. Survivor 3 stays
+open. From an empty build folder the whole target took 6 minutes 8 seconds,
+one job at a time, builds included.
+
+Tests
+^^^^^
+
+- ``grade/mutants/out_egress_tb.sv`` is a unit bench of the output stage
+  with a reference of its own. It feeds row pairs in bit-reversed pixel
+  order after a reservation, residuals with gaps and results with stalls,
+  and checks every result beat, ``out_tlast``, the residual ``tlast`` flag
+  and a single ``out_done`` right after the last beat. ``final_stall``
+  holds ``out_tready`` low for 40 cycles while the run's last three beats
+  wait in the port, skid and beat registers. On ``grade/rtl`` it reads
+  ``run 0: 4096 beats checked, out_done after the last``. ``reset_drain``
+  stops the results at beat 1234, with pair 154 drained to beat 5, applies a
+  core reset and, with no start, requires the idle ``out_tdata`` to be beat
+  0 of pair buffer 0 plus residual entry 0, as a start would leave it. It
+  then runs a whole batch. On ``grade/rtl`` it reads ``idle out_tdata after
+  the reset 7f80c5eeac7fb052, expected 7f80c5eeac7fb052 (pair 153 beat 0,
+  residual 1240)``.
+- ``grade/mutants/tile_ports_tb.sv`` drives ``fno_tile``. ``scan_gates``
+  counts changes of the idle ``out_tdata`` under residual bytes of 0x80 and
+  0x7F in turn, as the ``apb`` run does in test mode. It requires none with
+  ``scan_en`` and ``test_mode`` low and at least 32 of 64 with ``scan_en``
+  high and ``test_mode`` low, and reads 0 and 61 on ``grade/rtl``.
+  ``reset_start`` writes ``START`` in the setup phase in which ``rst_n``
+  falls, so that it is accepted on the old ``READY``, holds the reset for
+  20 ``apb_pclk`` cycles and reads ``STATUS`` through it. :doc:`interface`
+  requires ``BUSY`` high and ``READY`` low until the core leaves reset and
+  drops the start, and no run. On ``grade/rtl`` the reads in the reset end
+  at ``00000001`` and the one after it reads ``00000006``.
+- Survivor 10 is caught by a run of the mix path bench of ``tests/unit``
+  with ``+out_shift=0x0015``, vectors from ``mix_path_vectors.py`` and full
+  scale weights (``+wamp=0``). On ``grade/rtl`` it reads ``lanes 8, batches
+  1, mix shift 21: 512 words checked``.
+
+Proofs
+^^^^^^
+
+Each proof puts ``grade/rtl``'s unit and the mutant's copy of it, with its
+modules renamed, side by side in a miter with every input shared, and
+proves with SBY that every output of the unit is equal at every step. Both
+copies start from one state, whatever it is. The induction carries an
+equality for every register that the mutant leaves alone, listed by
+``grade/mutants/register_list.py`` from the unit's flattened model, and a
+relation written by hand for the few that it changes. Each miter must also
+fail on a planted fault of the same kind that reaches the outputs.
+
+=======================  =========================================  ====================  ====================
+Run                      Model                                      Engine                Result
+=======================  =========================================  ====================  ====================
+102                      ``out_egress``, any start state            smtbmc z3, depth 2    PASS, 39 s
+4, 31                    forward ``fft_core``, any start state      smtbmc z3, depth 3    PASS, 12 s and 11 s
+feed                     ``act_ingress`` and ``fwd_engine``         abc pdr               PASS, 2 s
+100                      ``fwd_engine`` from a reset                smtbmc z3, depth 2    PASS, 20 s
+3                        ``fwd_engine`` from a reset, with the      smtbmc z3, depth 2    PASS, 15 s, under
+                         premise assumed                                                  the premise
+102x, 4x, 100x, 3x       planted faults                             as above              FAIL at step 1, 4 to
+                                                                                          6 s
+feed, planted            the first sample is assumed not first      abc pdr               FAIL at step 7, 2 s
+=======================  =========================================  ====================  ====================
+
+- Survivor 102 resets ``beats_left`` to 512. Until the next start the
+  residual port stays closed, no beat issues, and ``beats_left`` is read
+  only as ``beats_left == 1``, which is false for both values. The planted
+  fault resets it to 1.
+- Survivors 4 and 31 put a first bit with no sample into stage 0 of the
+  forward FFT after a reset. Stage 1 loads its mask from it and keeps it
+  until the first sample of the first transform arrives, which loads the
+  mask again in both copies, and stage 1 uses the mask only in the second
+  half of a transform. This holds when the first sample that the core takes
+  after a reset carries the first bit, which the FFT proof assumes and the
+  ``feed`` proof shows for the activation port and the forward engine as
+  ``fno_tile`` wires them, with every other input free and
+  ``plane_written`` cut free. The planted fault sets the first bit of stage
+  4 in reset, which reaches ``out_first``.
+- Survivor 100 loads ``column_bin`` on every cycle but a column issue. Issues
+  are a slot of 32 cycles apart and never follow a start or reset
+  directly, so at each ``column_go`` it holds the value the design loads.
+  Rows' tags take the bin too, but only a column's tag reaches a
+  mode-buffer address. The row-bin macros are empty boxes, and the FFT
+  cores are cut at their outputs. Their outputs are assumed equal in both
+  copies, because the proof keeps their inputs equal, those of a macro
+  whenever it is enabled. The planted fault adds 1 to ``row_pair`` at a
+  row issue.
+
+Survivor 3 clears neither ``read_active`` nor ``read_row`` at a run start.
+The miter proves the outputs equal under the premise that no column read
+is active or starting (``read_request`` low) at a run start. With only
+``read_active`` assumed low, the induction failed on a step in which
+``run_start`` and ``column_go`` come together, which is why the premise
+names the starting read too. The row counter of the two copies can differ,
+but only while the macros are idle. The
+premise needs the forward engine to be idle whenever ``busy`` is low, which
+ties it to the end of the run through the mixer and the inverse side, and
+the grade's premise proof does not reach the forward engine. It is
+unproved, so survivor 3 stays open.
+
+Known weaknesses of these tests and proofs:
+
+- :doc:`interface` does not define an idle ``out_tdata``, so the
+  ``reset_drain`` check holds the output stage to its own reset state.
+- The proofs of survivors 4, 31 and 100 use models of the unit rather than
+  of the tile, and rest on the ``feed`` proof and on the macros' contract
+  that a disabled macro ignores its address.
+- The proof of survivor 100 starts from a reset. From an arbitrary state
+  with a column about to issue the mutant can differ.
+
 
 Premise proof of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
