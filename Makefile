@@ -143,12 +143,14 @@ OWN_CHECKS = check-release-layout check-release-1.1-layout check-release-1.2-lay
   loop-report clock-report slvt-share scan-flush scan-flush-held skew-timing xcheck spare-report \
   check-spare-except handoff
 
-# make signoff signs off release 1.3 and then the 1.60 GHz grade, release 2.0 (grade/release.mk).
+# make signoff signs off release 1.3, rebuilds release 2.0 at its final DEF, and signs off release
+# 2.1 of the 1.60 GHz grade (grade21/release.mk).
 .PHONY: signoff-release-1.3
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release-1.3 || failed=1; \
-	$(MAKE) --no-print-directory signoff-grade || failed=1; \
+	$(MAKE) --no-print-directory check-release-2.0-layout || failed=1; \
+	$(MAKE) --no-print-directory signoff-r21 || failed=1; \
 	test $$failed -eq 0
 
 signoff-release-1.3: $(SIGNED)/final/fno_tile.gds $(SIGNED)/final/fno_tile.png $(ECO12_BUILD)/design.json $(ECO12_BUILD)/synth/fno_tile.v
@@ -359,3 +361,12 @@ include grade/verify.mk
 include tools/grade_eqcheck.mk
 include grade/checks.mk
 include grade/release.mk
+
+# RELEASE 2.1
+# The grade laid out again from its placement, with the chains ordered on the clock tree, margins
+# from measurement and a recovery stage after routing.
+include grade21/grade21.mk
+include grade21/release.mk
+include grade21/breakdown.mk
+include tools/grade21_eqcheck.mk
+include grade/mutants/mutants.mk

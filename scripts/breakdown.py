@@ -646,6 +646,7 @@ def tables(args):
     fill_power = 0.0
     leakage_tt = collections.defaultdict(float)
     group_of = {member: group for group, members in POWER_GROUPS.items() for member in members}
+    register_masters = collections.defaultdict(lambda: [0, 0.0])
     for number, (instance, master, internal, switching, leakage, total) in enumerate(power_rows, 2):
         try:
             values = [float(internal), float(switching), float(leakage), float(total)]
@@ -662,6 +663,9 @@ def tables(args):
         for index, value in enumerate(values):
             group[index + 1] += value * 1e3
         leakage_tt[cell["class"]] += values[2] * 1e3
+        if cell["class"] == "flip-flops and latches":
+            register_masters[master][0] += 1
+            register_masters[master][1] += values[3] * 1e3
     if len(power_rows) != len(cells):
         fail("{} lists {} instances, the layout has {}".format(power_path, len(power_rows), len(cells)))
     macro_mw = config["power"]["macro_mw"]
@@ -708,6 +712,12 @@ def tables(args):
         figures["power_mw"], instance_total + configured - figures["power_mw"], macro_report,
         share(macro_report, figures["power_mw"]), groups["macros"][4], configured,
         share(configured, figures["power_mw"]), figures["power_mw"] - macro_report)
+    rows = [[master, count(number), "{:.3f}".format(total), "{:.2f}".format(1e3 * total / number)]
+            for master, (number, total) in sorted(register_masters.items(), key=lambda item: -item[1][1])]
+    header = ["Master", "Cells", "Total, mW", "Each, uW"]
+    write_tsv(os.path.join(args.out, "power_by_register.tsv"), header, rows)
+    text += table(header, rows, "Power of the flip-flops and latches by master")
+    text += "\n"
     sections.append(text)
 
     # Leakage

@@ -27,12 +27,16 @@ signoff-early: $(ECO12_BUILD)/route/fno_tile.def
 signoff-layout: $(SIGNED)/final/fno_tile.def $(SIGNED)/final/fno_tile.gds
 	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --only routing,slack --out build/signoff/layout
 
-# The same groups on the 1.60 GHz grade, whose rules are read after this file, so its layout is
-# named in the recipe.
-.PHONY: signoff-grade-layout
+# The same groups on the 1.60 GHz grade and on its release 2.1, whose rules are read after this
+# file, so their layouts are named in the recipes.
+.PHONY: signoff-grade-layout signoff-r21-layout
 signoff-grade-layout:
 	test -f $(GRADE_BUILD)/final/fno_tile.def && test -f $(GRADE_BUILD)/final/fno_tile.gds
 	$(SIGNOFF_LOCK) signoff run $(GRADE_SIGNOFF_CONFIG) --only routing,slack --out build/signoff/grade_layout
+
+signoff-r21-layout:
+	test -f $(R21_BUILD)/final/fno_tile.def && test -f $(R21_BUILD)/final/fno_tile.gds
+	$(SIGNOFF_LOCK) signoff run $(R21_SIGNOFF_CONFIG) --only routing,slack --out build/signoff/r21_layout
 
 # CONTINUOUS INTEGRATION
 # The releases and the 1.60 GHz grade are built side by side, after the patched copies that both
@@ -40,9 +44,10 @@ signoff-grade-layout:
 # on it, that of release 1.2 on the result, and the spare stages of release 1.3 on that. The
 # sign-off groups, the bench's own builds and the checks of the views judge the signed release. Each
 # release's new tests must fail on the release before it, and the trial change's bench run and
-# metal-only stage on release 1.2. The grade is laid out from synthesis through detailed routing,
-# with its own checks and tests. The sign-off runs of the two sides take turns on a lock, because
-# each needs much of the machine's memory.
+# metal-only stage on release 1.2. The grade is laid out from synthesis through detailed routing
+# and must come out at the release 2.0 final DEF, and release 2.1 is laid out from its spare stage,
+# with the grade's checks and tests on release 2.1. The sign-off runs of the two sides take turns on
+# a lock, because each needs much of the machine's memory.
 SIGNOFF_LOCK = flock build/.signoff.lock
 
 .PHONY: ci-releases ci-grade
@@ -105,14 +110,17 @@ ci-grade:
 	$(MAKE) -j3 grade-lanes grade-premises
 	$(MAKE) grade-test-premise-chain
 	$(MAKE) grade-test-premise-proof
+	$(MAKE) grade-mutant-tests
 	$(MAKE) grade
-	$(MAKE) grade-checks
-	$(MAKE) test-grade-tracer
-	$(MAKE) test-grade-loop-report
-	$(MAKE) test-grade-chain-balance
-	$(MAKE) equivalence-grade
-	$(MAKE) grade-handoff
-	$(MAKE) signoff-grade-layout
+	$(MAKE) check-release-2.0-layout
+	$(MAKE) r21
+	$(MAKE) r21-checks
+	$(MAKE) test-grade-tracer $(R21_CHECK_INPUTS)
+	$(MAKE) test-grade-loop-report $(R21_CHECK_INPUTS)
+	$(MAKE) test-grade-chain-balance $(R21_CHECK_INPUTS)
+	$(MAKE) equivalence-r21
+	$(MAKE) r21-handoff
+	$(MAKE) signoff-r21-layout
 
 # LANE COUNTS
 # The sign-off reads the RTL at its default of 8 lanes, so the runs at 4 and 2 lanes build the same

@@ -284,7 +284,9 @@ set_dont_touch [lmap inst [lsort -unique $kept] {$inst getName}]
 puts "cts: [llength [lsort -unique $kept]] cells of the SRAM branch, the select and the delay chains held"
 
 # SCAN ORDER
+# The lockup latches keep their cell, which the scan checks look for, when their links are repaired.
 restitch_scan_chains $scan_chain_count $lockup_cell $scan_link_report
+set_dont_touch [lmap inst [$block getInsts] {expr {[string match scan_lockup_* [$inst getName]] ? [$inst getName] : [continue]}}]
 write_db $build_dir/cts/tree.odb
 
 # PORT BUDGETS

@@ -26,6 +26,7 @@ switch $mode {
     error "eco: ECO_MODE is $mode, not func or shift"
   }
 }
+set mode_hold_margin [expr {$mode eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]
 read_db $input.odb
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
@@ -40,6 +41,15 @@ define_process_corner -ext_model_index 0 X
 read_spef $input.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# SRAM INPUTS
+# The paths into the SRAMs' inputs read better in the flow than in the sign-off, by up to 9.0 ps on
+# release 2.0 and 11.6 ps on a trial of release 2.1 (run 025), so in functional mode their setup
+# is repaired against that much more uncertainty.
+if {$mode eq "func"} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "name == clk"]
+  set_clock_uncertainty -setup [expr {21 + 11.6}] $sram_clock_pins
+}
 report_stage eco "$mode, before"
 
 # LIMITS
@@ -64,7 +74,7 @@ if {$mode eq "shift" && [worst_slack -max -scene slow] < 0} {
   error [format "eco: shift setup slack %.1f ps at the slow corner" [worst_slack -max -scene slow]]
 }
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $limits == 0} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $mode_hold_margin && $limits == 0} {
   puts "eco: $mode, nothing to repair"
   global_connect
   write_db $output.odb
@@ -89,12 +99,16 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $lim
     set_case_analysis $test_case $test_inputs
   }
   if {$setup_slack < $eco_setup_margin} {
+    # The repair weighs area against slack and stopped 4 ps short of the margin on a trial of release
+    # 2.1 (run 025). A few ps at the end of the flow are worth more area than it assumes, so the
+    # router's own setting for that weight comes from the make include.
+    eval $::env(ECO_SETUP_CONFIG)
     slvt_gate
     repair_timing -setup -setup_margin $eco_setup_margin
     slvt_recover "eco: $mode, setup repair,"
   }
-  if {$hold_slack < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_OPTIONS)
+  if {$hold_slack < $mode_hold_margin} {
+    repair_timing -hold -hold_margin $mode_hold_margin {*}$::env(HOLD_OPTIONS)
   }
   set added [expr {[llength [$block getInsts]] - [dict size $cells]}]
   puts "eco: $mode, $added cells added by the repair"
