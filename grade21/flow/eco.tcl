@@ -99,9 +99,9 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $mode_hold_margin && $li
     set_case_analysis $test_case $test_inputs
   }
   if {$setup_slack < $eco_setup_margin} {
-    # The repair weighs area against slack and stopped 4 ps short of the margin on a trial of release
-    # 2.1 (run 025). A few ps at the end of the flow are worth more area than it assumes, so the
-    # router's own setting for that weight comes from the make include.
+    # The repair weighs area against slack and stopped at 2.2 ps on a trial of release 2.1 (run 025).
+    # A few ps at the end of the flow are worth more area than it assumes, so the router's own
+    # setting for that weight comes from the make include.
     eval $::env(ECO_SETUP_CONFIG)
     slvt_gate
     repair_timing -setup -setup_margin $eco_setup_margin
