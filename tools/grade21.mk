@@ -2,10 +2,9 @@
 # The stages after the release 2.0 spare stage, run in $(R21_BUILD) by laypnr. The hold option is the
 # grade's. The final stage is the 1.40 GHz flow's own.
 # CLOCK TREE OPTIONS
-# Sink clusters up to 80 um across instead of laypnr's default. The tree takes 932 buffers instead
-# of 795 and costs more clock power, but its skew at the fast corner falls from 26 to 18 ps, and the
-# repair after it needs about 1,200 fewer cells (run 025).
-R21_REGISTER_TREE_OPTIONS = -max_skew 35 -sink_clustering_max_diameter 80
+# The grade's. Sink clusters up to 80 um across cut about 800 cells from the repair after the tree
+# but left the routed setup 1.3 ps at sign-off, under the kept 5 ps (run 025).
+R21_REGISTER_TREE_OPTIONS = $(GRADE_REGISTER_TREE_OPTIONS)
 # ECO SETUP REPAIR
 # laypnr's repair_timing stops where a step gains less slack than it costs in area, and on a trial
 # it stopped 4 ps short of the ECO's setup margin (run 025). A higher worth of slack lets it reach
