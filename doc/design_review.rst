@@ -709,3 +709,143 @@ cases that the plan of the grade named before the work.
        the same.
      - sign-off ``equiv`` and ``rtl``; gate-level ``test_clock`` run
      - passes (run 022)
+
+Release 2.1
+-----------
+
+The recovery of the grade was reviewed from the breakdown of release 2.0
+(run 024), the trial layouts (run 025) and the scripts. Rows DR-56 to DR-60
+are the cases that the plan of release 2.1 named before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-56
+     - A target on the SLVT share rewards padding: release 2.0's 20,987 SLVT
+       cells are 22.21% of 94,491 cells but 23.38% of 89,766, so a release
+       that kept every SLVT cell of 2.0 would fail a share target that it
+       should pass, and one that pads would pass.
+     - medium
+     - The target is the SLVT cell count, no more than release 2.0's, with
+       the share under the 25% cap beside it.
+     - the breakdown's SLVT table on both layouts; ``slvt-share``
+     - see run 026
+   * - DR-57
+     - Ordering links from a later-arriving branch to an earlier one gains
+       nothing under 5% OCV: leaves that split at the root (10 ps shared,
+       102 and 98 ps) lose 5.0 ps of hold in that direction, and lie 100 to
+       200 um apart.
+     - medium
+     - The chains are ordered by the tree's structure once it is built:
+       whole leaves, then siblings under one branch, in the order of a walk
+       of the tree. The order is judged by the hold buffers at scan inputs
+       after repair.
+     - the breakdown's hold table by end pin (3,911 at ``SI`` in release
+       2.0); chain balance, both scan flushes and the floorplan check
+     - see run 026
+   * - DR-58
+     - The sign-off's report puts 114.0 mW in the macros while the drop
+       counts 42.98 mW for them, and it books a net's switching power to its
+       driver, so a saving on a macro-driven net shows in the macros'
+       column.
+     - medium
+     - The power target is the sign-off's total, and the breakdown reports
+       the macros' share both ways beside it.
+     - the breakdown's power table, which must add up to the sign-off's
+       total within 0.1 mW
+     - see run 026
+   * - DR-59
+     - Two 9 ps hold buffers swapped for one 18 ps delay cell halve the
+       count and keep the padding.
+     - low
+     - The hold target holds both the count and the cell area to half of
+       release 2.0's.
+     - the breakdown's hold table (count and area)
+     - see run 026
+   * - DR-60
+     - A setup margin set from the routed spread alone (about 3 ps) lands
+       near +4.7 ps, since release 2.0 repaired to 10 ps on global routes
+       and signed off at +6.7 ps.
+     - high
+     - Each repair stage takes the kept 5 ps plus its own stage's spread
+       (``grade21/flow/settings.tcl``), and the sign-off must read +5 ps or
+       more.
+     - the breakdown's spread table; sign-off ``setup`` and ``hold``
+     - see run 026
+   * - DR-61
+     - A tree-stage margin taken from the spread near the sign-off's worst
+       (+19.3 ps, so 24.3 ps) pads every path that placement estimates
+       read short: it added 1,061 cells and left global routes 2.5 ps
+       worse.
+     - medium
+     - The spread that sets a margin is taken over the endpoints that the
+       flow reads within 20 ps of its own worst at that stage, which are
+       the ones that its repair leaves at the margin.
+     - the breakdown's spread table (run 024); trial T2 (run 025)
+     - done (run 025)
+   * - DR-62
+     - Stitched again after the tree, a chain's lockup latch drives a new
+       link, and the repair upsized it to ``DLLx3``. The floorplan check
+       follows chains only through the lockup cell that the flow names, so
+       chain 4 read as broken and 950 flip-flops as on no chain.
+     - medium
+     - The lockup latches are held at their cell (``dont_touch``) once the
+       chains are stitched again.
+     - ``grade-check-floorplan`` on release 2.1 (failed on trial T3, passes
+       from T7)
+     - see run 026
+   * - DR-63
+     - The recovery brings paths down to its guard, and the write data of
+       the weight SRAMs, which the flow read 11.6 ps better than the
+       sign-off, signed off at +0.6 ps.
+     - high
+     - The SRAM inputs keep 9.0 ps more than the guard in the recovery, and
+       the functional ECO repairs them against 11.6 ps more setup
+       uncertainty.
+     - sign-off ``setup/func/SS`` (trials T8 and T9, run 025)
+     - see run 026
+   * - DR-64
+     - With the ECO's hold margin at 6.8 ps, the APB write ports into the
+       APB registers signed off at +3.0 ps in shift mode: their budget
+       counts from a register at the mean clock arrival, which the flow and
+       the sign-off pick apart.
+     - medium
+     - The shift ECO repairs hold to 9.2 ps, 5 ps plus the largest
+       difference of that class after the ECO (4.2 ps).
+     - sign-off ``hold/shift/FF`` (trial T3, run 025)
+     - see run 026
+   * - DR-65
+     - A flip-flop that the recovery downsizes keeps its origin but moves
+       its pins, so its clock, data and scan nets are routed again, and the
+       leaf nets of the clock tree with them.
+     - medium
+     - Only those nets are routed again, the router must leave no DRC
+       marker, and the ECO after the recovery repairs what extraction
+       shows. The clock report judges the trees afterwards.
+     - ``grade-clock-report``, sign-off ``clocks``, ``setup`` and ``hold``
+     - see run 026
+   * - DR-66
+     - The walk of the tree leaves some links long (44 over 60 um, the
+       longest 265 um), and no link between branches is chosen by its
+       derated hold slack.
+     - low
+     - None in release 2.1: 51 hold buffers were left at scan inputs on
+       the tree stage. Long links cost wire and scan-shift power.
+     - scan flushes; sign-off ``hold`` in shift mode
+     - open
+   * - DR-67
+     - Hold and repair buffers that no longer serve a path stay in the
+       layout: the recovery removes none.
+     - medium
+     - A removal script judged on release 2.0 took out 1,098 buffers but
+       lost 1.5 ps of setup on a path that it did not touch, so it is not
+       in the flow.
+     - run 025
+     - open

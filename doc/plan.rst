@@ -1061,3 +1061,132 @@ estimates. Of the 23.0 mW more, 13.9 mW are the macros' (100.1 to
 higher clock), 2.7 mW the combinational cells' and 1.1 mW the clock tree's.
 
 
+Release 2.1: power and area recovery of the grade
+-------------------------------------------------
+
+Release 2.1 is the grade with the same function, RTL (``grade/rtl``),
+constraints (``constraints/release_2.0``), locked limits, outline, pins, pin
+order, macro places and power grid as release 2.0, and less padding, fewer
+cells and less power. Its configuration ``signoff/fno_tile_1g6_r21.toml``
+has a name of its own, ``fno_tile_1g6_r21``, so that its recorded row stands
+beside release 2.0's, and its ``[frozen]`` table starts from the release 2.0
+final DEF and keeps the ports, pin shapes, pin order and outline.
+
+Breakdown of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make breakdown`` (``grade21/breakdown.mk``) takes a routed layout of the
+grade with its stage databases and its sign-off's folder, and writes cells
+by class, hold buffers, power by group, leakage, SLVT by unit and the slack
+spread between the flow and the sign-off. It stops on a missing file,
+column or report section, and ``make test-breakdown`` sees it stop on four
+planted inputs (no power table, a report cut short, a report without its
+placement section, a layout without its global-route database). On release
+2.0 it is run 024. Its placed cells add up to the sign-off's 94,491, and its
+power groups to the sign-off's 163.516 mW.
+
+=====================  ======  ==========  ====================================
+Class                  Cells   Area, um2   Power at TT, mW
+=====================  ======  ==========  ====================================
+hold buffers           5,322   422.24      0.351
+clock network          1,000   247.70      9.600 (tree and delay buffers,
+                                           clock gates)
+flip-flops, latch      16,855  6,196.18    23.699
+repair buffers         7,371   571.58      3.603
+port buffers           541     39.79       0.063
+spares and tie cells   1,113   129.85      0.000
+other logic            62,289  7,026.41    12.190
+macros                 16      -           71.034 in the instance table,
+                                           42.976 configured, 114.010 in all
+=====================  ======  ==========  ====================================
+
+Of the 5,322 hold buffers, 3,911 (301.65 um2) end at a scan flip-flop's
+``SI`` and 1,324 at a ``D``. The tree stage added 4,865 of them, the repair
+on global routes 366, the routed functional pass 81 and the shift pass 10.
+On the final layout 4,724 are bound by functional mode at FF and 598 by
+shift mode at FF. By unit they end in ``u_inv_engine`` (1,228),
+``u_out_egress`` (1,205), ``u_act_ingress`` (947), ``u_weight_stage`` (785),
+``u_fwd_engine`` (682) and the lanes (340). Those in the streams' units
+guard the input ports, whose hold budget counts from the mean clock arrival.
+
+Outside the macros the sign-off reports 49.5 mW, of which the flip-flops
+take 23.7 mW and the clock network 9.6 mW. The flip-flops that the repairs
+upsized cost more than their share: an ``SDFHx1`` takes 1.30 uW, an
+``SDFHx2`` 2.41 uW and an ``SDFHx4`` 3.81 uW, and release 2.0 has 932
+flip-flops above ``SDFHx1``. Leakage is 0.31 mW at TT (instance table) and
+2.82 mW at SS (Liberty, state average). SLVT takes 20,987 cells (22.21%),
+29.0% of the lanes and 23.8% of the inverse engine.
+
+The spread is the flow's slack less the sign-off's at the same endpoint
+(positive where the flow read it better), per repair stage. The margin of a
+stage has to cover the endpoints that its repair leaves nearest to the
+margin, so we take the 99th percentile over the endpoints that the flow read
+within 20 ps of its worst at that stage:
+
+==================  ===============  ==============  ===============
+Stage               Setup, func SS   Hold, func FF   Hold, shift FF
+==================  ===============  ==============  ===============
+placed tree         +2.3             +4.7            (repaired later)
+global routes       -3.5             +3.4            (repaired later)
+routed              +1.1             +1.8            +0.6
+==================  ===============  ==============  ===============
+
+Over the endpoints near the sign-off's worst instead, the placed tree reads
+setup up to +19.3 ps better (99th percentile), the spread of placement
+estimates. The full tables are in run 024.
+
+Levers
+~~~~~~
+
+Each lever was taken from the breakdown and judged on the placed tree or
+on global routes, in a scratch build, before it went into the flow. The
+trials are run 025.
+
+- **Start.** Release 2.1 starts from the release 2.0 database after the
+  spare stage: the same synthesis, placement, port buffers and spare
+  clusters (release 1.3 plan), before any clock tree. Everything that the
+  breakdown blames comes after that point, and the placement is the one
+  that release 2.0 closed at 625 ps.
+- **Scan order on the tree** (``grade21/flow/restitch.tcl``). Once the
+  trees stand, the chains are stitched again. Each chain keeps its scan
+  input, its ``apb_pclk`` head and lockup latch, and its scan output
+  buffer. The ``clk`` flip-flops are dealt to the chains as whole leaves,
+  from south to north, with each chain's length (its head included) held
+  to its share of the total. Within a chain the flip-flops follow a walk
+  of the tree, so that the leaves of one clock gate or branch are adjacent
+  and the branches follow the chain's band east along its south half and
+  back west along its north half. Spares and synchronizer first stages are
+  not scan flip-flops on any chain. With release 2.0's margins the tree
+  stage then added 1,439 hold buffers instead of 4,865, and 51 instead of
+  3,911 end at a scan input. The walk leaves 44 links over 60 um, the
+  longest 265 um, with no bound on a link's length and no choice of link
+  by its hold slack: with 51 buffers left at scan inputs neither would
+  gain much.
+- **Margins from measurement** (``grade21/flow/settings.tcl``). Each repair
+  takes 5 ps plus its own stage's spread from the table above: setup 7.3
+  ps on the placed tree and 1.5 ps on global routes, hold 9.7 and 8.4 ps,
+  and 6.1 ps setup and 6.8 ps hold in the routed ECO. Two classes have
+  margins of their own, set from their largest difference: the APB write
+  ports into the APB registers in shift mode (9.2 ps in the shift ECO), and
+  the paths into the SRAMs' inputs (11.6 ps more setup uncertainty in the
+  functional ECO, 9.0 ps more in the recovery). A tree margin from the
+  spread near the sign-off's worst (24.3 ps) added 1,061 cells and left
+  global routes 2.5 ps worse.
+- **Clock network.** The register tree keeps the grade's settings. Sink
+  clusters up to 80 um across gave a tree of 932 buffers instead of 795,
+  skew at the fast corner of 18 ps instead of 26, and about 800 fewer cells
+  in the repair after the tree, but cost 1.2 mW more clock power in the
+  flow's estimate at the slow corner, and the routed layout read +1.3 ps of
+  setup at sign-off. Clusters of 16 or 40 sinks and a tree of buffers up to
+  ``BUFx8`` all cost more clock power than the grade's tree.
+- **Recovery after routing** (``grade21/flow/recovery.tcl``). On the
+  routed layout with the flow's extraction, SLVT cells go back to LVT in
+  groups sorted by slack, and upsized flip-flops go down one size at a
+  time. A change stays only where every changed cell's paths keep the
+  setup guard, the worst setup and hold do not fall, and the SRAM inputs
+  keep their own guard. Vt swaps keep the footprint, so only the nets of
+  resized flip-flops are routed again, and the ECO that follows repairs
+  what extraction then shows. Flip-flops held at ``SDFHx1`` through every
+  repair instead cost 3,381 more cells on the tree, so they are resized
+  only where slack allows. Buffer removal was tried in a separate script
+  on release 2.0 and is not part of the flow (see the open items).
