@@ -736,7 +736,7 @@ are the cases that the plan of release 2.1 named before the work.
      - The target is the SLVT cell count, no more than release 2.0's, with
        the share under the 25% cap beside it.
      - the breakdown's SLVT table on both layouts; ``slvt-share``
-     - see run 026
+     - passes (run 026)
    * - DR-57
      - Ordering links from a later-arriving branch to an earlier one gains
        nothing under 5% OCV: leaves that split at the root (10 ps shared,
@@ -749,7 +749,7 @@ are the cases that the plan of release 2.1 named before the work.
        after repair.
      - the breakdown's hold table by end pin (3,911 at ``SI`` in release
        2.0); chain balance, both scan flushes and the floorplan check
-     - see run 026
+     - passes (run 026)
    * - DR-58
      - The sign-off's report puts 114.0 mW in the macros while the drop
        counts 42.98 mW for them, and it books a net's switching power to its
@@ -760,7 +760,7 @@ are the cases that the plan of release 2.1 named before the work.
        the macros' share both ways beside it.
      - the breakdown's power table, which must add up to the sign-off's
        total within 0.1 mW
-     - see run 026
+     - passes (run 026)
    * - DR-59
      - Two 9 ps hold buffers swapped for one 18 ps delay cell halve the
        count and keep the padding.
@@ -768,7 +768,7 @@ are the cases that the plan of release 2.1 named before the work.
      - The hold target holds both the count and the cell area to half of
        release 2.0's.
      - the breakdown's hold table (count and area)
-     - see run 026
+     - passes (run 026)
    * - DR-60
      - A setup margin set from the routed spread alone (about 3 ps) lands
        near +4.7 ps, since release 2.0 repaired to 10 ps on global routes
@@ -778,7 +778,7 @@ are the cases that the plan of release 2.1 named before the work.
        (``grade21/flow/settings.tcl``), and the sign-off must read +5 ps or
        more.
      - the breakdown's spread table; sign-off ``setup`` and ``hold``
-     - see run 026
+     - passes (run 026)
    * - DR-61
      - A tree-stage margin taken from the spread near the sign-off's worst
        (+19.3 ps, so 24.3 ps) pads every path that placement estimates
@@ -800,7 +800,7 @@ are the cases that the plan of release 2.1 named before the work.
        chains are stitched again.
      - ``grade-check-floorplan`` on release 2.1 (failed on trial T3, passes
        from T7)
-     - see run 026
+     - passes (run 026)
    * - DR-63
      - The recovery brings paths down to its guard, and the write data of
        the weight SRAMs, which the flow read 11.6 ps better than the
@@ -810,7 +810,7 @@ are the cases that the plan of release 2.1 named before the work.
        the functional ECO repairs them against 11.6 ps more setup
        uncertainty.
      - sign-off ``setup/func/SS`` (trials T8 and T9, run 025)
-     - see run 026
+     - passes (run 026)
    * - DR-64
      - With the ECO's hold margin at 6.8 ps, the APB write ports into the
        APB registers signed off at +3.0 ps in shift mode: their budget
@@ -820,7 +820,7 @@ are the cases that the plan of release 2.1 named before the work.
      - The shift ECO repairs hold to 9.2 ps, 5 ps plus the largest
        difference of that class after the ECO (4.2 ps).
      - sign-off ``hold/shift/FF`` (trial T3, run 025)
-     - see run 026
+     - passes (run 026)
    * - DR-65
      - A flip-flop that the recovery downsizes keeps its origin but moves
        its pins, so its clock, data and scan nets are routed again, and the
@@ -830,10 +830,10 @@ are the cases that the plan of release 2.1 named before the work.
        marker, and the ECO after the recovery repairs what extraction
        shows. The clock report judges the trees afterwards.
      - ``grade-clock-report``, sign-off ``clocks``, ``setup`` and ``hold``
-     - see run 026
+     - passes (run 026)
    * - DR-66
-     - The walk of the tree leaves some links long (44 over 60 um, the
-       longest 265 um), and no link between branches is chosen by its
+     - The walk of the tree leaves some links long (48 over 60 um, the
+       longest 264 um), and no link between branches is chosen by its
        derated hold slack.
      - low
      - None in release 2.1: 51 hold buffers were left at scan inputs on

@@ -247,6 +247,27 @@ release 1.3 in the tile array:
   ``build/fno_tile_1g6/handoff/``, with a manifest naming release 2.0 and
   1.60 GHz.
 
+Release 2.1, 1.60 GHz
+---------------------
+
+Release 2.1 takes the place of release 2.0 with the same ports, pin shapes,
+pin order and outline, which the sign-off's ``frozen`` check holds against
+the release 2.0 final DEF (run 026). Its constraints, macro places, supply
+straps and feed points are release 2.0's.
+
+- The register clock arrives 348.5 ps after the pin at SS and 210.8 ps at
+  FF, with 37.2 and 25.2 ps of skew (``make r21-checks``, clock report). In
+  shift mode the APB registers lead the ``clk`` registers by 12.1 ps at FF.
+  The SRAM lead is 56.2 ps at FF.
+- Power is 162.56 mW at TT on the workload and the drop 2.03% on VDD and
+  2.66% on VSS (estimates, run 026).
+- The chains were stitched again on the clock tree and hold 1,033 to 1,076
+  flip-flops each, in an order of their own, so a tester's pattern set for
+  release 2.0 does not fit.
+- ``make r21-handoff`` writes its views, loop report and spare list into
+  ``build/fno_tile_1g6_r21/handoff/``, with a manifest naming release 2.1
+  and 1.60 GHz. The spare cells are release 2.0's, at the same places.
+
 Not checked
 -----------
 

@@ -1158,8 +1158,8 @@ trials are run 025.
   back west along its north half. Spares and synchronizer first stages are
   not scan flip-flops on any chain. With release 2.0's margins the tree
   stage then added 1,439 hold buffers instead of 4,865, and 51 instead of
-  3,911 end at a scan input. The walk leaves 44 links over 60 um, the
-  longest 265 um, with no bound on a link's length and no choice of link
+  3,911 end at a scan input. The walk leaves 48 links over 60 um, the
+  longest 264 um, with no bound on a link's length and no choice of link
   by its hold slack: with 51 buffers left at scan inputs neither would
   gain much.
 - **Margins from measurement** (``grade21/flow/settings.tcl``). Each repair
@@ -1190,3 +1190,68 @@ trials are run 025.
   repair instead cost 3,381 more cells on the tree, so they are resized
   only where slack allows. Buffer removal was tried in a separate script
   on release 2.0 and is not part of the flow (see the open items).
+
+Layout of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make r21`` lays out release 2.1 in ``build/fno_tile_1g6_r21`` from the
+grade's spare stage, each stage's database saved. It takes about 17 minutes
+with 4 threads, 10 of them in the recovery.
+
+======== =============================== ====================================================
+Stage    Script                          Work
+======== =============================== ====================================================
+cts      ``grade21/flow/cts.tcl``,       the grade's trees, APB tap and SRAM lead; chains
+         ``grade21/flow/restitch.tcl``   stitched again on the tree; setup and hold repair
+route    ``grade21/flow/route.tcl``      global route, repair, detailed route, extraction
+recover  ``grade21/flow/recovery.tcl``   SLVT to LVT and flip-flops down a size, routed again
+eco      ``grade21/flow/eco.tcl``        functional then shift-mode ECO to the routed margins
+final    ``flow/finish.tcl``             fill and the router's check
+======== =============================== ====================================================
+
+The recovery returned 14,627 of 20,819 SLVT cells to LVT and downsized 516
+flip-flops, and routed their 1,946 nets again. Extraction then read setup
+-3.0 ps, and the ECO repaired it to 4.9 ps in the flow (the sign-off read
++6.7 ps).
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-r21`` runs the sign-off on the release 2.1 layout and then
+the release 2.0 final DEF check, the grade's own checks on release 2.1, the
+proof of its netlist against ``grade/rtl`` and its hand-off. With
+``--record`` it is run 026: ``SIGNOFF PASS fno_tile_1g6_r21: 29 passed``.
+``frozen`` keeps release 2.0's ports, pin shapes, pin order and outline.
+The breakdown of release 2.1 is the same script on its layout and sign-off.
+
+=================================  ===============  ===============  ========================
+Target                             Release 2.0      Release 2.1      Limit
+=================================  ===============  ===============  ========================
+placed cells                       94,491           90,576           at most 89,766 (missed)
+hold buffers                       5,322            1,458            at most 2,661
+hold buffers' cell area            422.24 um2       124.92 um2       at most 211.12 um2
+power at TT on the workload        163.52 mW        162.56 mW        at most 161.0 mW (missed)
+of it in the macros                114.01 mW        114.00 mW        reported
+SLVT cells                         20,987 (22.21%)  6,232 (6.88%)    at most 20,987, under 25%
+setup at SS, func / shift          +6.7 / +4,873    +6.7 / +4,732    +5 ps or more
+hold at FF, func / shift           +9.2 / +7.0      +7.5 / +5.6      +5 ps or more
+leakage at TT / SS                 0.31 / 2.82 mW   0.17 / 1.69 mW   reported
+=================================  ===============  ===============  ========================
+
+Release 2.0's figures are those of run 024 on its run 022 sign-off, and
+release 2.1's those of run 026. Leakage counts the placed cells alone. The
+hold buffers left in release 2.1 end at a ``D`` (1,340) far more than at a
+scan input (62), and 97% were added on the placed tree.
+
+Two targets are missed, and both stand in ``signoff/pending``:
+
+- Placed cells. The levers that cut cells without costing setup took
+  94,491 to 90,576. Sink clusters of 80 um reached 89,382 but left +1.3 ps
+  of setup. Held flip-flop sizes cost 3,381 cells, and no repair on the
+  tree left global routes 24 ps short. The placement's 5,037 repair buffers
+  and the tree stage's 1,674, which no stage of release 2.1 removes, are
+  what is left.
+- Power. The recovery took 0.9 mW off (run 025, trials T3 and T8), and the
+  sign-off reads 162.56 mW. The flip-flops (23.6 mW) and the clock network
+  (9.6 mW) make up two thirds of the power outside the macros, and no lever
+  tried lowered them: every tree variant cost more clock power.

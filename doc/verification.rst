@@ -707,3 +707,23 @@ planted         abc pdr             FAIL as meant, at step 46           28 s
 
 The proof covers 8 lanes only, as on release 1.2. CI runs the planted task
 and the chain test; the whole proof runs outside it.
+
+Release 2.1
+-----------
+
+Release 2.1 has the grade's RTL, so its function is checked by the grade's
+runs above, and its layout by the sign-off and the checks below (run 026).
+
+===============================  ===============================================================
+Check                            Release 2.1
+===============================  ===============================================================
+sign-off ``bench``, ``gatesim``  16 of 16, 24 of 24 (the 12 runs on each netlist)
+sign-off ``mutants``             29 of 30, 20 of 20 in control logic, release 2.0's survivor
+``make r21-checks``              floorplan, both scan flushes, chain balance (1,033 to 1,076),
+                                 clock report, SLVT share, spare report and loop report pass
+``make equivalence-r21``         final netlist equal to ``grade/rtl``
+``make grade-mutant-tests``      survivors of the second draw: 5 caught, 4 proved, 1 open
+===============================  ===============================================================
+
+The chain order changes with every layout of release 2.1, so the scan flushes
+trace the chains from the layout itself, as for release 2.0.
