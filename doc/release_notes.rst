@@ -18,7 +18,7 @@ Release  Commit       Clock   Final DEF MD5                           Layout  Re
 1.2      ``9089207``  714 ps  ``e69d95d785aaf1723f119be1d06d101a``    015     016      ``fno_tile_eco12.toml``
 1.3      ``85ebd4d``  714 ps  ``2ef1b3bfca16bd9ee06ec13e8b41530d``    017     019      ``fno_tile_eco13.toml``
 2.0      ``717cf10``  625 ps  ``ece015c116621aa2973f0314c32d506a``    022     023      ``fno_tile_1g6.toml``
-2.1      ``acde047``  625 ps  ``4eb98d23f4d5768bee1095938c50cd65``    026     --       ``fno_tile_1g6_r21.toml``
+2.1      ``acde047``  625 ps  ``4eb98d23f4d5768bee1095938c50cd65``    026     027      ``fno_tile_1g6_r21.toml``
 =======  ===========  ======  ======================================  ======  =======  ===========================
 
 The sign-off configurations stand in ``signoff/``. Releases 1.1 to 1.3 are
@@ -633,7 +633,7 @@ less padding, fewer cells and less power. It is laid out from the grade's
 spare stage in ``build/fno_tile_1g6_r21`` (``make r21``) and signed off by
 ``signoff/fno_tile_1g6_r21.toml``, whose ``frozen`` table starts from the
 release 2.0 final DEF. It is commit ``acde047``, with the sign-off of run
-026.
+026 and the release run 027.
 
 Changes from release 2.0:
 

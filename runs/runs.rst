@@ -6,7 +6,7 @@ corner (setup) or the fast corner (hold); area is the standard-cell and macro
 area in um2. The ECOs of releases 1.1 to 1.3 route only the nets that they
 change, so they have no global-route overflow figure. From run 020 on, the
 rows are the 1.60 GHz grade's, at 625 ps; run 020 times the release 1.3
-layout at that period.
+layout at that period. Run 025's slacks are the worst seen over its trials.
 
 =====  =======  ==========  =====  ======  ======  ========  =====  ======  ==============================
 Run    Commit   Stage       WNS    TNS     Hold    Overflow  DRC    Area    Record
@@ -34,4 +34,8 @@ Run    Commit   Stage       WNS    TNS     Hold    Overflow  DRC    Area    Reco
 021    348a7d7  grade       +7.6   0       +10.1   0         0      39,827  :doc:`021_grade_layout` (flow figures)
 022    348a7d7  sign-off    +6.7   0       +7.0    0         0      39,827  :doc:`022_grade_signoff` (pass)
 023    717cf10  release     +6.7   0       +7.0    0         0      39,827  :doc:`023_release_2_0` (pass)
+024    399179b  breakdown   +6.7   0       +7.0    --        --     39,827  :doc:`024_breakdown_2_0` (release 2.0)
+025    --       trials      +0.6   0       +3.0    0         0      --      :doc:`025_release_2_1_trials` (scratch builds)
+026    611760e  sign-off    +6.7   0       +5.6    0         0      39,547  :doc:`026_release_2_1_signoff` (pass)
+027    acde047  release     +6.7   0       +5.6    0         0      39,547  :doc:`027_release_2_1` (pass)
 =====  =======  ==========  =====  ======  ======  ========  =====  ======  ==============================
