@@ -310,12 +310,14 @@ against the release 1.0 DEF.
        after ``clk`` runs again, not within 16, because it waits for the
        previous acknowledge to fall. Release 1.0 did the same.
      - medium
-     - None. The state needs an acknowledge still high with nothing
-       pending, which the bench reaches only with a clock held through an
-       APB reset. :doc:`interface` states 34 cycles for it, and the bench
-       allows 34 for that start alone.
+     - None in the RTL. The state needs an acknowledge still high with
+       nothing pending, which only a clock held through an APB reset
+       reaches. :doc:`interface` has both clocks run through either reset
+       for its minimum length, so the state lies outside the interface. The
+       bench's ``settings`` run still holds ``clk`` through an APB reset and
+       allows 34 cycles for that start alone.
      - bench ``settings``
-     - open as a known weakness
+     - closed: outside the interface
 
 Release 1.2 change
 ------------------

@@ -44,13 +44,16 @@ Port                          Dir    Clock         Use
 ``apb_pready``                out    ``apb_pclk``
 ``apb_prdata[31:0]``          out    ``apb_pclk``
 ``apb_pslverr``               out    ``apb_pclk``
-``busy``                      out    ``clk``       high while a run is in progress
+``busy``                      out    ``clk``       high from the core taking a start to the end of
+                                                   the run (Resets, Stopped clocks)
 ``scan_en``                   in     --            scan shift enable
 ``test_mode``                 in     --            test mode: resets from the pins, clock gates open,
                                                    APB side on ``clk``
 ``scan_in[15:0]``             in     ``clk``       scan chain inputs
 ``scan_out[15:0]``            out    ``clk``       scan chain outputs
 ============================  =====  ============  ===================================================
+
+The two clocks may have any ratio, each at or below its rated frequency.
 
 Every stream is AXI4-Stream. A beat is transferred on a rising edge of
 ``clk`` where ``tvalid`` and ``tready`` are both high. A sender must hold
@@ -87,6 +90,10 @@ bit in ``STATUS``. The error bits are cleared by the next start.
 A stream's ``tready`` is low when the tile is idle, when the run has taken all
 of that stream's beats, and while the core is in reset.
 
+Each stream may be offered at any rate, independently of the others. The
+inputs of a batch may wait for the results of earlier batches, never for
+results of their own batch.
+
 Registers
 ---------
 
@@ -107,6 +114,10 @@ Offset   Name        Access  Reset      Fields
 0x014    OUT_SHIFT   RW      0x0        [4:0] mixer shift, [12:8] output shift
 0x018    INFO        R       LANES      [7:0] number of mixing lanes
 =======  ==========  ======  =========  ==========================================================
+
+Bits outside the listed fields read as zero. Writes to them, to ``INFO``, to
+``CTRL`` bits other than ``START`` and to ``STATUS`` bits other than
+``DROPPED`` are ignored and answer OKAY.
 
 ``BUSY`` is high from an accepted start until the core has reported the end of
 the run. ``READY`` is the core's ready bit, high once the core is out of reset.
@@ -171,35 +182,38 @@ synchronizer. ``test_mode`` bypasses both synchronizers.
     Clears the whole core: the run ends, every buffer is emptied and ``busy``
     falls. ``act_tready``, ``wgt_tready``, ``res_tready`` and ``out_tvalid`` go
     low as soon as ``rst_n`` falls, even with ``clk`` stopped. The APB
-    registers keep their values, ``READY`` reads low and a start is dropped.
-    After the reset, software starts a new run and sends every stream from the
-    start of a batch.
+    registers keep their values, the error bits of ``STATUS`` clear,
+    ``READY`` reads low and a start is dropped. ``READY`` falls the same way
+    as it rises, from the first rising edge of ``clk`` after ``rst_n`` falls.
+    The tile takes no beat while ``rst_n`` is asserted, so a sender may
+    withdraw a beat then. After the reset, software starts a new run and
+    sends every stream from the start of a batch.
 
 ``apb_presetn`` alone
     Returns the APB registers to their reset values and clears any pending
     start. ``apb_pready`` is low while it is asserted. A run in progress goes
     on, and ``BUSY`` reads high in the first transfer after the reset. A
     start accepted before the reset still runs, with the settings accepted
-    with it and not the reset values, unless ``clk`` is stopped: its request
-    stays up for at least one ``apb_pclk`` cycle, and the core takes it in
-    that time. Only a start that still waits for the previous acknowledge is
-    cleared. The held copy of the accepted settings has no reset.
+    with it and not the reset values: its request stays up for at least one
+    ``apb_pclk`` cycle, and the core takes it in that time. Only a start that
+    still waits for the previous acknowledge is cleared. The held copy of the
+    accepted settings has no reset.
 
 Stopped clocks
     Either clock may be stopped between edges outside a reset. A start
     accepted while ``clk`` is stopped is taken when ``clk`` runs again, with
-    the settings accepted with it. When the core has acknowledged a request
-    and ``apb_presetn`` then clears the APB side before it has seen the
-    acknowledge fall, which takes a stopped ``clk`` through that reset, the
-    next accepted start waits for the acknowledge to fall before its request
-    rises, and ``busy`` rises up to 34 ``clk`` cycles after ``clk`` runs
-    again, not 16.
+    the settings accepted with it. ``busy`` falls at the end of a run only
+    after the APB side has lowered the start's request, at the third rising
+    edge of ``apb_pclk`` after the core took the start (three edges after the
+    accepting edge at the rated clocks). If ``apb_pclk`` stops before then,
+    ``busy`` stays high after the last result beat until ``apb_pclk`` runs
+    again.
 
 Minimum length
     ``rst_n`` must stay low for at least 6 ``apb_pclk`` cycles and 16 ``clk``
     cycles, whichever is longer. ``apb_presetn`` must stay low for at least 6
-    ``apb_pclk`` cycles and 16 ``clk`` cycles. Both clocks must run during a
-    reset that is to clear a start in flight.
+    ``apb_pclk`` cycles and 16 ``clk`` cycles. Both clocks run through either
+    reset for its minimum length.
 
 An access may start in the first ``apb_pclk`` cycle after ``apb_presetn``
 rises, and a stream beat may be offered in the first ``clk`` cycle after
@@ -223,8 +237,10 @@ which are stitched in the layout.
 
 One effect of the open gates is seen at the ports. While the tile is idle,
 ``out_tdata`` follows ``res_tdata`` in test mode, whatever ``res_tvalid`` is,
-because the residual registers load at every edge. In normal operation an
-idle tile's ``out_tdata`` does not change with ``res_tdata``.
+because the residual registers load at every edge: a change of ``res_tdata``
+reaches ``out_tdata`` four rising edges of ``clk`` later. In normal operation
+an idle tile's ``out_tdata`` does not change with ``res_tdata``. Both resets
+are applied after test mode, before a run.
 
 In test mode ``clk`` also clocks the APB side, which is the APB registers
 with their status synchronizers and the APB reset synchronizer.
@@ -248,5 +264,8 @@ Throughput
 ----------
 
 With every stream ready, the tile returns one output plane every 768 ``clk``
-cycles at 8 lanes and every 4096/``LANES`` cycles at 4 or 2 lanes. A run of
-one batch returns its first result plane after about 60,000 cycles.
+cycles at 8 lanes and every 4096/``LANES`` cycles at 4 or 2 lanes. These
+rates are means over the batches of a run; single planes come closer
+together or further apart at batch boundaries. A run of one batch returns
+its first result plane after about 26,000 + 131,072/``LANES`` cycles
+(42,400 at 8 lanes, 59,000 at 4, 91,500 at 2).

@@ -446,8 +446,10 @@ Known weaknesses
   cycles after the accept (24 cycles after ``clk`` was released in the
   ``settings`` run), against the bound of the requirements. It needs the
   previous acknowledge still high with nothing pending, which the bench
-  reaches only by holding a clock through an APB reset, and the model by
-  a late synchronizer capture. The bench allows 34 cycles for that start.
+  reaches only by holding a clock through an APB reset, which the
+  interface rules out (both clocks run through either reset for its
+  minimum length), and the model by a late synchronizer capture. The bench
+  allows 34 cycles for that start.
 - The unit benches in ``tests/unit`` run on the release 1.0 RTL. The
   changed unit, ``apb_regs``, is covered in release 1.1 by the top-level
   bench, the settings proof and the sign-off's mutants.
