@@ -4,8 +4,8 @@
 # report and the chain balance have grade versions, and the grade's scan tracer has a test of its
 # own. Each check writes into $(GRADE_CHECK_DIR).
 .PHONY: grade-checks grade-check-floorplan grade-scan-flush grade-scan-flush-held grade-chain-balance \
-  grade-clock-report grade-slvt-share grade-spare-report grade-loop-report grade-loop-report-slow \
-  grade-loop-report-fast test-grade-checks test-grade-tracer test-grade-loop-report test-grade-loop-copies \
+  grade-clock-report grade-slvt-share grade-spare-report grade-xcheck grade-loop-report grade-loop-report-slow \
+  grade-loop-report-fast test-grade-xcheck test-grade-checks test-grade-tracer test-grade-loop-report test-grade-loop-copies \
   test-grade-chain-balance
 
 GRADE_BUILD ?= build/fno_tile_1g6
@@ -16,20 +16,17 @@ GRADE_SPARE_LIST ?= $(GRADE_BUILD)/spare/spares.csv
 GRADE_CHECK_DIR ?= $(GRADE_BUILD)/checks
 GRADE_CHECK_TESTS = $(GRADE_CHECK_DIR)/bad
 
-# The grade's netlist fills the release 1.3 outline to 64.8% at the floorplan (run 021), against the
-# 63% that sized that outline for release 1.0. The check holds the grade to 65% +-1%.
-GRADE_UTILIZATION = 0.65
-
 # The inputs of the shared checks. The floorplan check compares the layout with the grade's own
-# floorplan, and every scan check leaves out the listed spare flip-flops.
+# floorplan and holds it to the 63% starting utilization of the requirements, as for release 1.3;
+# every scan check leaves out the listed spare flip-flops.
 GRADE_CHECK_INPUTS = CHECKS=$(GRADE_CHECK_DIR) SLVT_DESIGN=$(GRADE_LAYOUT) CLOCK_LAYOUT=$(GRADE_LAYOUT) \
   SCAN_LAYOUT=$(GRADE_LAYOUT) FLOORPLAN_LAYOUT=$(GRADE_LAYOUT) SPARE_LAYOUT=$(GRADE_LAYOUT) \
-  SPARE_LIST=$(GRADE_SPARE_LIST) SDC=$(GRADE_CONSTRAINTS)/fno_tile_func.sdc \
+  XCHECK_NETLIST=$(GRADE_LAYOUT) SPARE_LIST=$(GRADE_SPARE_LIST) SDC=$(GRADE_CONSTRAINTS)/fno_tile_func.sdc \
   SHIFT_SDC=$(GRADE_CONSTRAINTS)/fno_tile_shift.sdc \
-  CHECK_FLOORPLAN='FLOORPLAN_DEF=$(GRADE_FLOORPLAN) UTILIZATION=$(GRADE_UTILIZATION) openroad -exit scripts/grade_check_floorplan.tcl'
+  CHECK_FLOORPLAN='FLOORPLAN_DEF=$(GRADE_FLOORPLAN) openroad -exit scripts/check_floorplan.tcl'
 
 GRADE_CHECK_LIST = grade-check-floorplan grade-scan-flush grade-scan-flush-held grade-chain-balance \
-  grade-clock-report grade-slvt-share grade-spare-report grade-loop-report
+  grade-clock-report grade-slvt-share grade-spare-report grade-loop-report grade-xcheck
 
 grade-checks:
 	@mkdir -p $(GRADE_CHECK_DIR)
@@ -59,6 +56,14 @@ grade-slvt-share:
 
 grade-spare-report:
 	$(MAKE) --no-print-directory spare-report $(GRADE_CHECK_INPUTS)
+
+# The four-state reset simulation of the layout's netlist at the grade's clock periods.
+grade-xcheck:
+	$(MAKE) --no-print-directory xcheck $(GRADE_CHECK_INPUTS)
+
+# It must fail on a copy of that netlist whose busy register has lost its reset.
+test-grade-xcheck:
+	$(MAKE) --no-print-directory test-xcheck $(GRADE_CHECK_INPUTS)
 
 # CHAIN BALANCE
 # The chains are traced back from the scan outputs of the layout. All 16 must reach their scan
@@ -191,4 +196,4 @@ test-grade-tracer:
 	  grep -q "$$failure" $(GRADE_TRACER_DIR)/$$fault.log || exit 1; \
 	done
 
-test-grade-checks: test-grade-tracer test-grade-loop-report test-grade-chain-balance
+test-grade-checks: test-grade-tracer test-grade-loop-report test-grade-chain-balance test-grade-xcheck

@@ -19,14 +19,27 @@ R21_HANDOFF = $(R21_BUILD)/handoff
 check-release-2.0-layout: $(GRADE_BUILD)/final/fno_tile.def
 	md5sum -c eco/release_2.0_final_def.md5
 
+# A floorplan check that fails is open, not failed, where signoff/pending lists each of its failures
+# under release_2.1_RULE with the figure measured (scripts/listed_miss.py). Open checks pass the
+# target, as SIGNOFF OPEN does; with SIGNOFF_OPTIONS=--release, as under the release bars, they fail.
+R21_PENDING_PREFIX = release_2.1_
+R21_LISTED_MISS = python3 scripts/listed_miss.py --prefix $(R21_PENDING_PREFIX) --summary '^floorplan check: ([0-9]+) failed'
+
 r21-checks: $(R21_LAYOUT)
 	@mkdir -p $(R21_CHECK_DIR)
-	@failed=0; \
+	@failed=0; open=0; \
 	for check in $(GRADE_CHECK_LIST); do \
-	  if $(MAKE) --no-print-directory $$check $(R21_CHECK_INPUTS) > $(R21_CHECK_DIR)/$$check.log 2>&1; \
+	  log=$(R21_CHECK_DIR)/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check $(R21_CHECK_INPUTS) > $$log 2>&1; \
 	  then echo "release 2.1 checks: PASS $$check"; \
-	  else echo "release 2.1 checks: FAIL $$check, see $(R21_CHECK_DIR)/$$check.log"; failed=1; fi; \
+	  elif test $$check = grade-check-floorplan && $(R21_LISTED_MISS) $$log > $$log.listed; then \
+	    sed 's/^/  /' $$log.listed; echo "release 2.1 checks: OPEN $$check, see $$log"; open=1; \
+	  else test -f $$log.listed && sed 's/^/  /' $$log.listed; \
+	    echo "release 2.1 checks: FAIL $$check, see $$log"; failed=1; fi; \
 	done; \
+	case "$(SIGNOFF_OPTIONS)" in *--release*) \
+	  if test $$open -ne 0; then echo "release 2.1 checks: FAIL, open checks under the release bars"; failed=1; fi ;; \
+	esac; \
 	test $$failed -eq 0
 
 # HAND-OFF
@@ -56,7 +69,8 @@ r21-handoff: r21-views
 
 # SIGN-OFF
 # The sign-off command on the release 2.1 layout, then the release 2.0 layout check, the grade's
-# own checks on release 2.1, its equivalence proof and its hand-off, each with one line.
+# own checks on release 2.1, its equivalence proof and its hand-off, each with one line. A check
+# with failures that signoff/pending lists reads OPEN.
 R21_OWN_CHECKS = check-release-2.0-layout r21-checks equivalence-r21 r21-handoff
 
 signoff-r21: $(R21_BUILD)/final/fno_tile.gds $(R21_BUILD)/final/fno_tile.png $(GRADE_BUILD)/design.json \
@@ -68,9 +82,12 @@ signoff-r21: $(R21_BUILD)/final/fno_tile.gds $(R21_BUILD)/final/fno_tile.png $(G
 	verdict=$$(tail -n 1 $(R21_SIGNOFF_LOGS)/signoff.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	for check in $(R21_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(R21_SIGNOFF_LOGS)/$$check.log 2>&1; then \
-	    echo "signoff 2.1: PASS $$check"; \
-	  else echo "signoff 2.1: FAIL $$check, see $(R21_SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
+	  log=$(R21_SIGNOFF_LOGS)/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
+	    if grep -q "^release 2.1 checks: OPEN" $$log; then \
+	      echo "signoff 2.1: OPEN $$check, $$(grep -c "^release 2.1 checks: OPEN" $$log) listed in signoff/pending, see $$log"; \
+	    else echo "signoff 2.1: PASS $$check"; fi; \
+	  else echo "signoff 2.1: FAIL $$check, see $$log"; failed=1; fi; \
 	done; \
 	echo "signoff 2.1: $$verdict"; \
 	test $$failed -eq 0

@@ -229,7 +229,10 @@ test-clock-source: $(RELEASE_1_1_LAYOUT)
 
 # FOUR-STATE RESET
 # A layout is written out as a netlist first. The stopped case holds both resets low with the
-# clocks stopped, the clocked case resets with both clocks running.
+# clocks stopped, the clocked case resets with both clocks running, at the periods of the
+# functional constraints (XCHECK_SDC).
+XCHECK_SDC ?= $(or $(SDC),constraints/fno_tile_func.sdc)
+xcheck_period = $$(sed -n 's/^create_clock -name $(1) -period \([0-9]*\) .*/\1/p' $(XCHECK_SDC))
 XCHECK_DIR = $(CHECKS)/xcheck
 XCHECK_VERILOG = $(if $(filter %.def,$(XCHECK_NETLIST)),$(XCHECK_DIR)/fno_tile.v,$(XCHECK_NETLIST))
 XCHECK_FILES = $(XCHECK_DIR)/$*.f
@@ -247,7 +250,8 @@ xcheck-stopped xcheck-clocked: xcheck-%: $(XCHECK_VERILOG) $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(abspath $(KIT_MODELS) $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_VERILOG) tests/xcheck/xcheck_tb.sv) \
 	  > $(XCHECK_FILES)
-	$(XCHECK_RUN) +test=$* > $(XCHECK_DIR)/$*.log 2>&1; $(call verdict,xcheck:,$(XCHECK_DIR)/$*.log)
+	$(XCHECK_RUN) +test=$* +clk_period_ps=$(call xcheck_period,clk) +apb_period_ps=$(call xcheck_period,apb_pclk) \
+	  > $(XCHECK_DIR)/$*.log 2>&1; $(call verdict,xcheck:,$(XCHECK_DIR)/$*.log)
 
 # BAD INPUTS
 # Each check must fail on a copy of its input with one planted fault, and name the fault.

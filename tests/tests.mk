@@ -38,6 +38,23 @@ signoff-r21-layout:
 	test -f $(R21_BUILD)/final/fno_tile.def && test -f $(R21_BUILD)/final/fno_tile.gds
 	$(SIGNOFF_LOCK) signoff run $(R21_SIGNOFF_CONFIG) --only routing,slack --out build/signoff/r21_layout
 
+# The early check of each of the grade's sign-off configurations, on the layout that its flow placed
+# and gave its clock tree and final scan chains: the grade's tree stage for release 2.0, and release
+# 2.1's own tree stage, which stitches the chains again.
+.PHONY: signoff-grade-early signoff-r21-early
+signoff-grade-early:
+	test -f $(GRADE_BUILD)/cts/fno_tile.def
+	$(SIGNOFF_LOCK) signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/cts/fno_tile.def
+
+signoff-r21-early:
+	test -f $(R21_BUILD)/cts/fno_tile.def
+	$(SIGNOFF_LOCK) signoff run $(R21_SIGNOFF_CONFIG) --early $(R21_BUILD)/cts/fno_tile.def
+
+# The project's reading of signoff/pending for its own checks, against planted logs.
+.PHONY: test-listed-miss
+test-listed-miss:
+	python3 -m pytest -q tests/test_listed_miss.py
+
 # CONTINUOUS INTEGRATION
 # The releases and the 1.60 GHz grade are built side by side, after the patched copies that both
 # read. On the release side, the release 1.0 flow runs to its final layout, the ECO of release 1.1
@@ -46,13 +63,15 @@ signoff-r21-layout:
 # release's new tests must fail on the release before it, and the trial change's bench run and
 # metal-only stage on release 1.2. The grade is laid out from synthesis through detailed routing
 # and must come out at the release 2.0 final DEF, and release 2.1 is laid out from its spare stage,
-# with the grade's checks and tests on release 2.1. The sign-off runs of the two sides take turns on
-# a lock, because each needs much of the machine's memory.
+# with the grade's checks and tests on release 2.1. The sign-off's early check runs with each
+# sign-off configuration. The sign-off runs of the two sides take turns on a lock, because each
+# needs much of the machine's memory.
 SIGNOFF_LOCK = flock build/.signoff.lock
 
 .PHONY: ci-releases ci-grade
 ci:
 	$(MAKE) test-model
+	$(MAKE) test-listed-miss
 	$(MAKE) eco-source
 	$(MAKE) eco12-source
 	$(MAKE) grade-design
@@ -113,11 +132,14 @@ ci-grade:
 	$(MAKE) grade-mutant-tests
 	$(MAKE) grade
 	$(MAKE) check-release-2.0-layout
+	$(MAKE) signoff-grade-early
 	$(MAKE) r21
+	$(MAKE) signoff-r21-early
 	$(MAKE) r21-checks
 	$(MAKE) test-grade-tracer $(R21_CHECK_INPUTS)
 	$(MAKE) test-grade-loop-report $(R21_CHECK_INPUTS)
 	$(MAKE) test-grade-chain-balance $(R21_CHECK_INPUTS)
+	$(MAKE) test-grade-xcheck $(R21_CHECK_INPUTS)
 	$(MAKE) equivalence-r21
 	$(MAKE) r21-handoff
 	$(MAKE) signoff-r21-layout

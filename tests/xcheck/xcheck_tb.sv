@@ -5,9 +5,11 @@ module xcheck_tb;
   timeprecision 1ps;
 
   // TIMING
-  // Each reset is held for twice its minimum of 6 APB cycles, which also covers 16 core cycles.
-  localparam real CLK_PERIOD_NS = 0.714;
-  localparam real APB_PERIOD_NS = 5.0;
+  // The clock periods are those of the netlist's constraints, given as +clk_period_ps and
+  // +apb_period_ps; the bench stops without them. Each reset is held for twice its minimum of 6 APB
+  // cycles, and the bench stops where that does not also cover 16 core cycles.
+  real clk_period_ns;
+  real apb_period_ns;
   localparam int RESET_APB_CYCLES = 12;
   localparam int SETTLE_CYCLES = 4;
   localparam int CHECK_CYCLES = 200;
@@ -73,17 +75,35 @@ module xcheck_tb;
   logic clocks_on;
 
   initial begin
+    int clk_period_ps;
+    int apb_period_ps;
+    if (!$value$plusargs("clk_period_ps=%d", clk_period_ps) || clk_period_ps <= 0
+        || !$value$plusargs("apb_period_ps=%d", apb_period_ps) || apb_period_ps <= 0) begin
+      $fatal(1, "xcheck: FAIL no clock periods, give +clk_period_ps and +apb_period_ps");
+    end
+    if (16 * clk_period_ps > RESET_APB_CYCLES * apb_period_ps) begin
+      $fatal(1, "xcheck: FAIL %0d APB cycles of reset do not cover 16 core cycles of %0d ps",
+        RESET_APB_CYCLES, clk_period_ps);
+    end
+    clk_period_ns = clk_period_ps / 1000.0;
+    apb_period_ns = apb_period_ps / 1000.0;
+    $display("xcheck: clk period %0d ps, apb_pclk period %0d ps", clk_period_ps, apb_period_ps);
+  end
+
+  initial begin
     clk = 1'b0;
+    #0;
     forever begin
-      #(CLK_PERIOD_NS / 2.0);
+      #(clk_period_ns / 2.0);
       clk = clocks_on ? ~clk : 1'b0;
     end
   end
 
   initial begin
     apb_pclk = 1'b0;
+    #0;
     forever begin
-      #(APB_PERIOD_NS / 2.0);
+      #(apb_period_ns / 2.0);
       apb_pclk = clocks_on ? ~apb_pclk : 1'b0;
     end
   end
@@ -143,7 +163,7 @@ module xcheck_tb;
     repeat (RESET_APB_CYCLES) begin
       @(posedge apb_pclk);
     end
-    #(APB_PERIOD_NS / 4.0);
+    #(apb_period_ns / 4.0);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
 
