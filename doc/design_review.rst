@@ -688,13 +688,16 @@ cases that the plan of the grade named before the work.
      - passes (run 022)
    * - DR-53
      - The grade's netlist, about 1,100 registers larger, fills the fixed
-       release 1.3 outline to 64.8% at the floorplan, so the floorplan
-       check's 63% target fails although nothing is wrong with the layout.
-     - low
-     - The grade's floorplan check holds it to 65% +-1%, set in
-       ``grade/checks.mk``.
-     - ``make grade-check-floorplan``
-     - passes (run 022)
+       release 1.3 outline to 64.8% at the floorplan, above the 63% +-1%
+       starting utilization of the requirements.
+     - medium
+     - None in the layout: the outline is frozen from release 1.3. The
+       grade's floorplan check holds 63% +-1% as release 1.3's does, and
+       the miss stands in ``signoff/pending`` with its figure and cause
+       (``release_2.1_utilization``), so ``make signoff`` reads the check as
+       open (``scripts/listed_miss.py``).
+     - ``make grade-check-floorplan``; ``r21-checks``
+     - open: 64.8% on releases 2.0 and 2.1 (run 028)
    * - DR-54
      - At the release 1.3 pitch of 32.4 um the grade gives 1,009 spares, over
        release 1.3's rule of 800 to 1,000.
@@ -851,3 +854,27 @@ are the cases that the plan of release 2.1 named before the work.
        in the flow.
      - run 025
      - open
+   * - DR-68
+     - The four-state reset check ran only in release 1.3's sign-off, with
+       the 714 ps clock written into its bench. The grade's netlists at
+       625 ps, release 2.1's with its chains stitched again and cells
+       swapped after routing, were never simulated from an unknown state.
+     - high
+     - The bench takes both clock periods from the netlist's functional
+       constraints and stops without them. The grade's check list, which
+       ``r21-checks`` runs in ``make signoff`` and CI, has the check on the
+       final layout's netlist.
+     - ``grade-xcheck``; ``make test-grade-xcheck`` (a copy whose ``busy``
+       register has lost its reset must fail)
+     - passes on releases 2.0 and 2.1 (run 028)
+   * - DR-69
+     - CI ran the sign-off's early check only with release 1.3's
+       configuration, so a grade constraint that matched nothing passed CI.
+     - medium
+     - CI runs the early check with the release 2.0 and release 2.1
+       configurations on the layouts of their tree stages, which have the
+       placement and the final scan chains.
+     - ``make signoff-grade-early``, ``make signoff-r21-early``; a copy of
+       release 2.1's configuration with one exception between unjoined
+       ports failed (run 028)
+     - passes (run 028)

@@ -258,7 +258,7 @@ straps and feed points are release 2.0's.
 - The register clock arrives 348.5 ps after the pin at SS and 210.8 ps at
   FF, with 37.2 and 25.2 ps of skew (``make r21-checks``, clock report). In
   shift mode the APB registers lead the ``clk`` registers by 12.1 ps at FF.
-  The SRAM lead is 56.2 ps at FF.
+  The SRAM lead is 56.2 ps at FF (an estimate).
 - Power is 162.56 mW at TT on the workload and the drop 2.03% on VDD and
   2.66% on VSS (estimates, run 026).
 - The chains were stitched again on the clock tree and hold 1,033 to 1,076

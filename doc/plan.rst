@@ -910,8 +910,10 @@ committed outline and pin table. No macro moved: on the routed grade the
 worst path into an SRAM has 46 ps of setup and the worst path out of one
 85 ps, while the logic's own worst paths lie within 25 ps of the period, so
 no SRAM path calls for a new place. The grade's netlist fills the outline
-to 64.8% at the floorplan, against the 63% that sized it for release 1.0,
-and the floorplan check holds the grade to 65% +-1%.
+to 64.8% at the floorplan, against the 63% that sized it for release 1.0.
+The floorplan check holds the grade to 63% +-1% as it does release 1.3, so
+it fails there, and the miss stands in ``signoff/pending``
+(``release_2.1_utilization``).
 
 Settings
 ^^^^^^^^

@@ -714,15 +714,23 @@ Release 2.1
 -----------
 
 Release 2.1 has the grade's RTL, so its function is checked by the grade's
-runs above, and its layout by the sign-off and the checks below (run 026).
+runs above, and its layout by the sign-off and the checks below (runs 026
+and 028).
 
 ===============================  ===============================================================
 Check                            Release 2.1
 ===============================  ===============================================================
 sign-off ``bench``, ``gatesim``  16 of 16, 24 of 24 (the 12 runs on each netlist)
 sign-off ``mutants``             29 of 30, 20 of 20 in control logic, release 2.0's survivor
-``make r21-checks``              floorplan, both scan flushes, chain balance (1,033 to 1,076),
-                                 clock report, SLVT share, spare report and loop report pass
+``make r21-checks``              both scan flushes, chain balance (1,033 to 1,076), clock
+                                 report, SLVT share, spare report, loop report and the
+                                 four-state reset check at 625 ps pass; the floorplan check
+                                 is open on its starting utilization (64.8% against 63%)
+``make test-grade-xcheck``       the four-state check fails on a copy of the final netlist
+                                 whose ``busy`` register has lost its reset
+sign-off early check             passes with the release 2.0 and 2.1 configurations on their
+                                 tree stages' layouts; fails on a planted exception that
+                                 matches no path
 ``make equivalence-r21``         final netlist equal to ``grade/rtl``
 ``make grade-mutant-tests``      survivors of the second draw: 5 caught, 4 proved, 1 open
 ===============================  ===============================================================

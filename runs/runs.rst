@@ -38,4 +38,5 @@ Run    Commit   Stage       WNS    TNS     Hold    Overflow  DRC    Area    Reco
 025    --       trials      +0.6   0       +3.0    0         0      --      :doc:`025_release_2_1_trials` (scratch builds)
 026    611760e  sign-off    +6.7   0       +5.6    0         0      39,547  :doc:`026_release_2_1_signoff` (pass)
 027    acde047  release     +6.7   0       +5.6    0         0      39,547  :doc:`027_release_2_1` (pass)
+028    733e5b9  checks      +6.7   0       +5.6    0         0      39,547  :doc:`028_release_2_1_checks` (utilization open)
 =====  =======  ==========  =====  ======  ======  ========  =====  ======  ==============================
