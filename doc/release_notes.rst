@@ -540,9 +540,10 @@ Open at release 2.0:
   about 84,000 for the tile, within the grade's limit of 180,000 (run 022).
   5,322 of them are hold buffers, against 6,891 in release 1.3 (the plan,
   section Layout of the grade, Clock tree).
-- The grade's floorplan check holds its utilization to 65%, not 63%,
-  because the release 1.3 outline is fixed and the grade's netlist is
-  larger (DR-53). The spare pitch gives 1,009 spares, over release 1.3's
+- Release 2.0 was signed off with the grade's floorplan check holding
+  its utilization to 65%, not the 63% of the requirements, because the
+  release 1.3 outline is fixed and the grade's netlist is larger; it reads
+  64.8% (DR-53). The spare pitch gives 1,009 spares, over release 1.3's
   rule of 800 to 1,000 (DR-54).
 - A second mutant draw (seed 2) catches only 24 of 30 on the grade and on
   release 1.2 alike. Its ten survivors lie outside the grade's change and
@@ -672,18 +673,21 @@ APB lead at FF, shift mode    as release 2.0 sets it (18 ps)   11.6 ps          
 leakage at TT / SS            reported                         0.31 / 2.82 mW         0.17 / 1.69 mW
 static IR drop                3% a rail                        2.03% / 2.67%          2.03% / 2.66%
 scan chains                   16 within 10%                    1,052 to 1,053         1,033 to 1,076
+starting utilization          63% +-1%                         64.8% (missed)         64.8% (missed)
+four-state reset check        no control output unknown        passes (028)           passes (028)
 ============================  ===============================  =====================  =====================
 
-Figures of power and drop are estimates that rest on the SRAM models. The
+Figures of power, drop and the SRAM clock lead are estimates that rest on
+the SRAM models. The
 trials that led to the flow, and the levers that were dropped, are run 025.
 
 Closed at release 2.1:
 
 - ``SIGNOFF PASS fno_tile_1g6_r21: 29 passed`` with ``--record`` (run 026),
-  and every check of the grade on release 2.1 (floorplan, both scan
-  flushes, chain balance, clock report, SLVT share, spare report, loop
-  report at both corners), the netlist proved equal to ``grade/rtl`` and
-  the hand-off in ``build/fno_tile_1g6_r21/handoff/``.
+  the grade's checks on release 2.1 (both scan flushes, chain balance,
+  clock report, SLVT share, spare report, loop report at both corners, and
+  the four-state reset check at 625 ps, run 028), the netlist proved equal
+  to ``grade/rtl`` and the hand-off in ``build/fno_tile_1g6_r21/handoff/``.
 - The hold-buffer, SLVT and margin targets (table above).
 
 Open at release 2.1:
@@ -691,8 +695,28 @@ Open at release 2.1:
 - Placed cells (90,576 against 89,766) and power (162.56 mW against 161.0
   mW) miss their targets after the attempts recorded in run 025, and stand
   in ``signoff/pending``.
+- The starting utilization is 64.8% against the 63% +-1% of the
+  requirements: the outline is release 1.3's, sized for the 714 ps netlist,
+  and the grade's netlist is larger (DR-53). The grade's floorplan check
+  fails on it, and the miss stands in ``signoff/pending``
+  (``release_2.1_utilization``). ``make signoff`` reads that check as open,
+  and fails on it under the release bars, so release 2.1 is not signed off
+  (run 029).
 - The recovery removes no buffer, and the scan links have no length bound
   (DR-66, DR-67).
 - Shift-mode hold is +5.6 ps, the least margin of the release.
 - Survivor 3 of the second mutant draw is proved equal only under a
   premise that is not proved.
+
+The grade's checks, which ``make signoff`` and CI run on release 2.1 with
+``make r21-checks``, are the floorplan check at 63% +-1%, both scan
+flushes, the chain balance, the clock report, the SLVT share, the spare
+report, the loop report at both corners and the four-state reset check at
+the periods of ``constraints/release_2.0``. ``r21-checks`` reads a failed
+floorplan check as open only where ``signoff/pending`` lists each of its
+failures under ``release_2.1_RULE`` with the figure measured
+(``scripts/listed_miss.py``, tested by ``make test-listed-miss``). CI runs
+the sign-off's early check with the release 1.3, 2.0 and 2.1
+configurations (``make signoff-early``, ``signoff-grade-early`` and
+``signoff-r21-early``) and the four-state check on a planted fault
+(``make test-grade-xcheck``).

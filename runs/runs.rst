@@ -39,4 +39,5 @@ Run    Commit   Stage       WNS    TNS     Hold    Overflow  DRC    Area    Reco
 026    611760e  sign-off    +6.7   0       +5.6    0         0      39,547  :doc:`026_release_2_1_signoff` (pass)
 027    acde047  release     +6.7   0       +5.6    0         0      39,547  :doc:`027_release_2_1` (pass)
 028    733e5b9  checks      +6.7   0       +5.6    0         0      39,547  :doc:`028_release_2_1_checks` (utilization open)
+029    733e5b9  release     +6.7   0       +5.6    0         0      39,547  :doc:`029_release_2_1_signoff_checks` (2.1 open)
 =====  =======  ==========  =====  ======  ======  ========  =====  ======  ==============================
