@@ -292,8 +292,9 @@ against the release 1.0 DEF.
        accepted settings, because the core takes the request within one
        ``apb_pclk`` cycle.
      - low
-     - :doc:`interface` says that such a start still runs unless ``clk``
-       is stopped, and that only a start waiting in ``launch`` is cleared.
+     - :doc:`interface` says that such a start still runs if ``clk`` rises
+       between the edge that raises its request and the first ``apb_pclk``
+       edge of the reset, and that the reset clears it otherwise.
      - review simulation; bench ``reset_apb``
      - corrected
    * - DR-23

@@ -194,20 +194,24 @@ synchronizer. ``test_mode`` bypasses both synchronizers.
     start. ``apb_pready`` is low while it is asserted. A run in progress goes
     on, and ``BUSY`` reads high in the first transfer after the reset. A
     start accepted before the reset still runs, with the settings accepted
-    with it and not the reset values: its request stays up for at least one
-    ``apb_pclk`` cycle, and the core takes it in that time. Only a start that
-    still waits for the previous acknowledge is cleared. The held copy of the
-    accepted settings has no reset.
+    with it and not the reset values, if ``clk`` rises at least once between
+    the ``apb_pclk`` edge that raises its request (the accepting edge, unless
+    it waits for the previous acknowledge) and the first rising edge of
+    ``apb_pclk`` after ``apb_presetn`` falls. It always does with ``clk``
+    running at least as fast as ``apb_pclk``. Otherwise the reset clears the
+    start without a report, as it clears a start that still waits for the
+    previous acknowledge. The held copy of the accepted settings has no
+    reset.
 
 Stopped clocks
     Either clock may be stopped between edges outside a reset. A start
     accepted while ``clk`` is stopped is taken when ``clk`` runs again, with
-    the settings accepted with it. ``busy`` falls at the end of a run only
-    after the APB side has lowered the start's request, at the third rising
-    edge of ``apb_pclk`` after the core took the start (three edges after the
-    accepting edge at the rated clocks). If ``apb_pclk`` stops before then,
-    ``busy`` stays high after the last result beat until ``apb_pclk`` runs
-    again.
+    the settings accepted with it, unless ``apb_presetn`` clears it first.
+    ``busy`` falls at the end of a run only after the APB side has lowered
+    the start's request, at the third rising edge of ``apb_pclk`` after the
+    core took the start (three edges after the accepting edge at the rated
+    clocks). If ``apb_pclk`` stops before then, ``busy`` stays high after the
+    last result beat until ``apb_pclk`` runs again.
 
 Minimum length
     ``rst_n`` must stay low for at least 6 ``apb_pclk`` cycles and 16 ``clk``
